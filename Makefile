@@ -111,6 +111,19 @@ clean-flow:
 SIGNOFF = signoff run signoff/consett_sync.toml
 PLACED_DB = $(FLOW_RESULTS)/3_place.odb
 
+# SIGN-OFF
+# Every stage to GDS and the views, every signoff check, then the project's own checks. The
+# own checks run whatever the verdict, and the target fails if either part does.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory final views
+	mkdir -p build/signoff
+	rm -f build/signoff/full.failed
+	$(SIGNOFF) > build/signoff/full.log 2>&1 || touch build/signoff/full.failed
+	tail -1 build/signoff/full.log
+	$(MAKE) --no-print-directory own-checks
+	! test -e build/signoff/full.failed
+
 .PHONY: cases model-check bench mutants ci
 
 cases:

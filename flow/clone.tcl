@@ -67,14 +67,17 @@ proc cluster {points count} {
 }
 
 # BROADCAST REGISTERS
-# Data loads only: clock, reset and scan pins do not count, and clock gates, latches and macros
-# are never cloned
+# Data loads only: clock, reset and scan pins do not count, and clock gates, latches, macros and
+# crossing registers are never cloned
 estimate_parasitics -placement
 set broadcast {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
   if {![regexp {^sg13g2_s?df} [$master getName]]} continue
+
+  # Crossing registers stay single, where the crossing check finds them beside their synchronizer
+  if {[regexp {_sync[./]|_reset[./]|request_|ack_} [$inst getName]]} continue
   set net [[$inst findITerm Q] getNet]
   if {$net eq "NULL"} continue
   set loads {}

@@ -38,8 +38,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7233
 export SYNTH_MEMORY_MAX_BITS = 4608
 
 # FLOORPLAN
-export DIE_AREA = 0 0 1555.20 1111.32
-export CORE_AREA = 20.16 15.12 1535.04 1096.20
+# Outline at RTL freeze: 56% starting utilization at 1.4:1 from the frozen area after scan
+# replacement (710,532 um2 of cells and 247,442 um2 of memories), 3,224 sites by 292 rows
+export DIE_AREA = 0 0 1587.84 1134.00
+export CORE_AREA = 20.16 15.12 1567.68 1118.88
 export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 20 10
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
@@ -67,6 +69,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+# Placed and tree estimates read 0.3 to 0.6 ns better than the extracted route here (run R05)
+export SETUP_SLACK_MARGIN = 0.3
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

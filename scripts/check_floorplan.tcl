@@ -158,6 +158,10 @@ if {[array size memory] == 5} {
     set width [expr {([[$memory($east) getBBox] xMin] - [[$memory($west) getBBox] xMax]) / $dbu}]
     check [expr {$width >= 39.995}] "channel between $west and $east [format %.2f $width] um, target 40"
   }
+  set memory_width [expr {[[$memory(bank_0) getBBox] getDX] / double($dbu)}]
+  set strip_minimum [expr {3 * $memory_width + 2 * 40.0}]
+  check [expr {$core_width >= $strip_minimum}] \
+    "core width [format %.2f $core_width] um, north strip minimum [format %.2f $strip_minimum] um"
   set south_middle [expr {([[$memory(bank_2) getBBox] xMax] + [[$memory(bank_3) getBBox] xMin]) / 2.0}]
   check [expr {abs($south_middle - $middle) <= $dbu}] "south channel centred on the core within 1 um"
   set north_middle [expr {([[$memory(reference) getBBox] xMin] + [[$memory(reference) getBBox] xMax]) / 2.0}]
