@@ -70,21 +70,44 @@ final:
 	done | tee $(FLOW_REPORTS)/clock_tree_final.txt
 
 final-picture:
-	klayout -zz -r scripts/layout_picture.py -rd design=$(FLOW_RESULTS)/6_final.def \
+	klayout -zz -r scripts/layout_picture.py -rd design=$(FLOW_FINAL)/6_final.def \
 		-rd picture=$(FLOW_REPORTS)/final.png -rd lefs="$(TECH_LEFS)"
+
+# ECO
+# Repair on the routed database from its extracted parasitics, then the flow's final report and
+# GDS, as the variant eco. It is redone only when the routed database's content changes.
+FLOW_ECO = $(FLOW_WORK)/results/ihp-sg13g2/consett_sync/eco
+FLOW_FINAL = $(FLOW_ECO)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco
+eco:
+	mkdir -p $(FLOW_ECO)
+	sha1sum $(FLOW_RESULTS)/6_final.odb | cut -d' ' -f1 > $(FLOW_ECO)/source.new
+	if cmp -s $(FLOW_ECO)/source.new $(FLOW_ECO)/source.sha1 && test -e $(FLOW_ECO)/6_final.gds; then \
+		echo "eco: routed database unchanged, ECO kept"; \
+	else \
+		rm -f $(FLOW_ECO)/source.sha1 $(FLOW_ECO)/6_*; \
+		cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO)/6_0_routed.odb; \
+		cp $(FLOW_RESULTS)/6_final.spef $(FLOW_ECO)/6_0_routed.spef; \
+		cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/6_0_routed.sdc; \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
+		$(ECO_ORFS) do-6_report do-gds; \
+		mv $(FLOW_ECO)/source.new $(FLOW_ECO)/source.sha1; \
+	fi
 
 # Each Liberty view comes from a session with its corner alone, since with both loaded the
 # fast view takes the slow clock-to-output
 views:
 	mkdir -p $(FLOW_VIEWS)
 	for corner in slow fast; do \
-		DESIGN_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner \
+		DESIGN_DB=$(FLOW_FINAL)/6_final.odb SPEF=$(FLOW_FINAL)/6_final.spef CORNER=$$corner \
 			SDC_FILE=$(CONSTRAINTS)/consett_sync_func.sdc VIEWS=$(FLOW_VIEWS) \
 			$(OPENROAD) scripts/write_views.tcl > $(FLOW_LOGS)/views_$$corner.log; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/consett_sync.gds
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/consett_sync.v
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/consett_sync.spef
+	cp $(FLOW_FINAL)/6_final.gds $(FLOW_VIEWS)/consett_sync.gds
+	cp $(FLOW_FINAL)/6_final.v $(FLOW_VIEWS)/consett_sync.v
+	cp $(FLOW_FINAL)/6_final.spef $(FLOW_VIEWS)/consett_sync.spef
 	ls -l $(FLOW_VIEWS)
 
 # Placed design held to its constraints, floorplan and logs
@@ -112,17 +135,148 @@ SIGNOFF = signoff run signoff/consett_sync.toml
 PLACED_DB = $(FLOW_RESULTS)/3_place.odb
 
 # SIGN-OFF
-# Every stage to GDS and the views, every signoff check, then the project's own checks. The
-# own checks run whatever the verdict, and the target fails if either part does.
+# Every stage to GDS, the routed ECO and the views, every signoff check, then the project's own
+# checks and their bad inputs. The own checks run whatever the verdict, and the target fails if
+# any part does.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory final views
+	$(MAKE) --no-print-directory final eco views
 	mkdir -p build/signoff
 	rm -f build/signoff/full.failed
 	$(SIGNOFF) > build/signoff/full.log 2>&1 || touch build/signoff/full.failed
 	tail -1 build/signoff/full.log
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks || touch build/signoff/full.failed
+	$(MAKE) --no-print-directory own-checks-bad || touch build/signoff/full.failed
 	! test -e build/signoff/full.failed
+
+# OWN CHECKS
+# The project's own checks on the routed database, each with its report in OWN_REPORTS. A check
+# that fails or cannot run does not stop the others, and the target fails at the end naming it.
+OWN_REPORTS = $(FLOW_REPORTS)/own
+OWN_WORK = $(FLOW_WORK)/own
+ROUTED_DB = DESIGN_DB=$(FLOW_FINAL)/6_final.odb SPEF=$(FLOW_FINAL)/6_final.spef
+FLOORPLAN_CHECK = FLOW_SETTINGS=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+CLOCK_TREE = $(ROUTED_DB) $(OPENROAD) scripts/report_clock_tree.tcl
+CLOCK_SLEW = $(ROUTED_DB) $(OPENROAD) scripts/report_clock_slew.tcl
+
+# $(call own_check,NAME,COMMAND,SUMMARY) passes on a zero status with no FAIL line, and prints
+# the report's lines that match SUMMARY
+define own_check
+if ( $(2) ) > $(OWN_REPORTS)/$(1).txt 2>&1 && ! grep -q '^FAIL' $(OWN_REPORTS)/$(1).txt; then \
+	printf '%-22s pass  %s\n' $(1) $(OWN_REPORTS)/$(1).txt; \
+else \
+	printf '%-22s FAIL  %s\n' $(1) $(OWN_REPORTS)/$(1).txt; \
+	echo $(1) >> $(OWN_REPORTS)/failed.txt; \
+fi; \
+grep -E '$(or $(strip $(3)),^(PASS|FAIL))' $(OWN_REPORTS)/$(1).txt | head -12 | sed 's/^/    /' || true
+endef
+
+.PHONY: own-checks own-checks-bad
+own-checks:
+	rm -rf $(OWN_REPORTS) $(OWN_WORK)
+	mkdir -p $(OWN_REPORTS) $(OWN_WORK)
+
+# Scan shift and four-state reset on the final netlist
+	@$(call own_check,scan_shift,WORK=$(OWN_WORK)/scan_shift \
+		scripts/sim_scan_shift.sh $(FLOW_FINAL)/6_final.v $(FLOW_REPORTS)/scan_chains.txt)
+	@$(call own_check,four_state,WORK=$(OWN_WORK)/four_state \
+		scripts/sim_four_state.sh netlist $(FLOW_FINAL)/6_final.v)
+
+# Utilization, skew, insertion delay and memory clock offset
+	@$(call own_check,floorplan,DESIGN_DB=$(FLOW_RESULTS)/3_place.odb $(FLOORPLAN_CHECK),utilization|^FAIL|CHECK)
+# The routed utilization is a figure with no target. The floorplan check's verdict on the routed
+# database is not used, because it counts the tree buffers as starting cells.
+	@$(call own_check,utilization_final,DESIGN_DB=$(FLOW_FINAL)/6_final.odb $(FLOORPLAN_CHECK) \
+		> $(OWN_WORK)/floorplan_final.txt 2>&1; grep '^NOTE placed utilization' $(OWN_WORK)/floorplan_final.txt,NOTE)
+	@$(call own_check,clock_tree_slow,CORNER=slow $(CLOCK_TREE),^utilization|^slow|^(PASS|FAIL))
+	@$(call own_check,clock_tree_fast,CORNER=fast $(CLOCK_TREE),^fast|^(PASS|FAIL))
+
+# Routed stage slack and combiner latency
+	@$(call own_check,stage_slack,$(ROUTED_DB) $(OPENROAD) scripts/report_stage_slack.tcl)
+	@$(call own_check,combiner_latency,WORK=$(OWN_WORK)/combiner_latency scripts/check_combiner_latency.sh)
+
+# TopMetal2
+	@$(call own_check,topmetal2,python3 scripts/check_topmetal2.py $(FLOW_FINAL)/6_final.gds,^TM2|^(PASS|FAIL))
+
+# Clock slew at each corner and mode
+	@$(call own_check,clock_slew_slow_func,CORNER=slow MODE=func $(CLOCK_SLEW),held to|^(PASS|FAIL))
+	@$(call own_check,clock_slew_slow_shift,CORNER=slow MODE=shift $(CLOCK_SLEW),held to|^(PASS|FAIL))
+	@$(call own_check,clock_slew_fast_func,CORNER=fast MODE=func $(CLOCK_SLEW),held to|^(PASS|FAIL))
+	@$(call own_check,clock_slew_fast_shift,CORNER=fast MODE=shift $(CLOCK_SLEW),held to|^(PASS|FAIL))
+
+# Verdict
+	@if test -s $(OWN_REPORTS)/failed.txt; then \
+		echo "own-checks: $$(wc -l < $(OWN_REPORTS)/failed.txt) failed: $$(tr '\n' ' ' < $(OWN_REPORTS)/failed.txt)"; \
+		exit 1; \
+	fi
+	@echo "own-checks: all passed"
+
+# Each own check on its bad input, which it must fail with the expected line
+OWN_BAD_REPORTS = $(FLOW_REPORTS)/own_bad
+OWN_BAD_WORK = $(FLOW_WORK)/own_bad
+
+# $(call own_bad_case,NAME,COMMAND,EXPECTED) passes when COMMAND fails and prints a line
+# matching EXPECTED
+define own_bad_case
+if ( $(2) ) > $(OWN_BAD_REPORTS)/$(1).txt 2>&1; then \
+	printf '%-22s passed its bad input  %s\n' $(1) $(OWN_BAD_REPORTS)/$(1).txt; \
+	echo $(1) >> $(OWN_BAD_REPORTS)/failed.txt; \
+elif grep -qE '$(strip $(3))' $(OWN_BAD_REPORTS)/$(1).txt; then \
+	printf '%-22s failed as expected  %s\n' $(1) $(OWN_BAD_REPORTS)/$(1).txt; \
+	grep -E '$(strip $(3))' $(OWN_BAD_REPORTS)/$(1).txt | head -1 | sed 's/^/    /'; \
+else \
+	printf '%-22s failed without the line %s  %s\n' $(1) '$(strip $(3))' $(OWN_BAD_REPORTS)/$(1).txt; \
+	echo $(1) >> $(OWN_BAD_REPORTS)/failed.txt; \
+fi
+endef
+
+own-checks-bad:
+	rm -rf $(OWN_BAD_REPORTS) $(OWN_BAD_WORK)
+	mkdir -p $(OWN_BAD_REPORTS) $(OWN_BAD_WORK)
+
+# A chain one flop short, bridged around its hundredth flop
+	@$(call own_bad_case,scan_shift,python3 tests/cases/own/scan_bridge.py $(FLOW_FINAL)/6_final.v \
+		$(FLOW_REPORTS)/scan_chains.txt 2 100 $(OWN_BAD_WORK)/scan_bridged.v \
+		&& WORK=$(OWN_BAD_WORK)/scan_shift scripts/sim_scan_shift.sh $(OWN_BAD_WORK)/scan_bridged.v \
+		$(FLOW_REPORTS)/scan_chains.txt,^FAIL chain 2: [0-9]+ flops from scan_in\[2\])
+
+# corr_valid without its reset, in the final netlist and in the RTL
+	@$(call own_bad_case,four_state,python3 tests/cases/own/corr_valid_reset_open.py $(FLOW_FINAL)/6_final.v \
+		$(OWN_BAD_WORK)/corr_valid_reset_open.v \
+		&& WORK=$(OWN_BAD_WORK)/four_state scripts/sim_four_state.sh netlist $(OWN_BAD_WORK)/corr_valid_reset_open.v, \
+		^FAIL corr_valid is unknown)
+	@$(call own_bad_case,four_state_rtl,WORK=$(OWN_BAD_WORK)/four_state \
+		scripts/sim_four_state.sh elaborated tests/cases/own/corr_valid_without_reset.patch,^FAIL corr_valid is unknown)
+
+# A pin on the wrong edge, and bank 0 clocked after the flops
+	@$(call own_bad_case,floorplan,DESIGN_DB=tests/cases/irq_on_west_edge.def $(FLOORPLAN_CHECK), \
+		^FAIL pin irq is on the west edge)
+	@$(call own_bad_case,clock_tree,EXTRA_CONSTRAINTS=tests/cases/own/memory_clock_late.sdc CORNER=slow $(CLOCK_TREE), \
+		^FAIL u_window/u_bank_0/u_macro leads the flops by)
+
+# A stage held to 5% of the period unused, a stage of no register, six extra combiner stages
+	@$(call own_bad_case,stage_slack_strict,EXTRA_STAGES=tests/cases/own/stage_slack_strict.tcl \
+		$(ROUTED_DB) $(OPENROAD) scripts/report_stage_slack.tcl,^FAIL stage C2 at 5% leaves)
+	@$(call own_bad_case,stage_slack_unmatched,EXTRA_STAGES=tests/cases/own/stage_slack_unmatched.tcl \
+		$(ROUTED_DB) $(OPENROAD) scripts/report_stage_slack.tcl,^FAIL stage no such stage: pattern .* matches no register)
+	@$(call own_bad_case,combiner_latency,WORK=$(OWN_BAD_WORK)/combiner_latency \
+		scripts/check_combiner_latency.sh tests/cases/own/combiner_six_stages_late.patch, \
+		^FAIL combiner latency [0-9]+ cycles. over the limit of 9)
+
+# Two wide TopMetal2 lines 4 um apart
+	@$(call own_bad_case,topmetal2,python3 tests/cases/own/topmetal2_lines.py $(OWN_BAD_WORK)/topmetal2_close.gds 4.0 \
+		&& python3 scripts/check_topmetal2.py $(OWN_BAD_WORK)/topmetal2_close.gds,^FAIL 1 TopMetal2 pairs closer than 5.0 um)
+
+# A clock-path slew limit of 50 ps
+	@$(call own_bad_case,clock_slew,EXTRA_CONSTRAINTS=tests/cases/own/clock_slew_limit_tight.sdc CORNER=slow MODE=func \
+		$(CLOCK_SLEW),^FAIL [0-9]+ of [0-9]+ clock pins over their slew limit)
+
+# Verdict
+	@if test -s $(OWN_BAD_REPORTS)/failed.txt; then \
+		echo "own-checks-bad: $$(wc -l < $(OWN_BAD_REPORTS)/failed.txt) not failed as expected: $$(tr '\n' ' ' < $(OWN_BAD_REPORTS)/failed.txt)"; \
+		exit 1; \
+	fi
+	@echo "own-checks-bad: every check failed on its bad input"
 
 .PHONY: cases model-check bench mutants ci
 

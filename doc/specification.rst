@@ -205,7 +205,30 @@ Memories sit behind ``cs_sram_256x32``, which ties ``A_DLY`` to 1 and brings out
 Floorplan
 ---------
 
-The outline is a rectangle of 1.4:1 at 56% starting utilization, counting cells and memories over the core as OpenROAD does. The memories are 416.64 x 118.78 um each, 247,400 um2 for the five. With the estimate of 617,000 um2 of cells after scan replacement the core needs about 1.54 mm2, so we plan a core of about 1,470 x 1,050 um inside a die of about 1,510 x 1,080 um. The outline is fixed at RTL freeze from the measured synthesized area.
+The outline is a rectangle of 1.4:1 at 56% starting utilization, counting cells and memories over the core as OpenROAD does. The memories are 416.64 x 118.78 um each, 247,442 um2 for the five. The outline is fixed at RTL freeze from the area measured after synthesis and scan replacement of the frozen RTL: 710,532 um2 of cells, which with the memories needs a core of 1.711 mm2 at 56%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width um
+     - height um
+     - area mm2
+   * - core, 3,224 sites by 292 rows
+     - 1,547.52
+     - 1,103.76
+     - 1.7081
+   * - die, 20.16 um and 15.12 um margins
+     - 1,587.84
+     - 1,134.00
+     - 1.8006
+
+The floorplan check measures 56.1% starting utilization and a core aspect ratio of 1.402 on this outline, and a core width 217.6 um above the north strip's minimum.
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen as of commit 145b9c9, the last change to ``rtl/``, and the outline above follows from it. A later RTL change needs a reason from a report, a review finding or a failing test, and is recorded with that reason.
 
 The five memories form two strips with their pin edges facing the logic between them.
 

@@ -51,6 +51,15 @@ set ::clock_tree_built 1
 if {[catch {read_sdc constraints/consett_sync_func.sdc} message]} {
   fail "cannot read constraints/consett_sync_func.sdc: $message"
 }
+
+# A file given for a test of this check adds its own constraints
+if {[info exists ::env(EXTRA_CONSTRAINTS)]} {
+  if {![file exists $::env(EXTRA_CONSTRAINTS)]} {
+    fail "no constraints at $::env(EXTRA_CONSTRAINTS)"
+  }
+  source $::env(EXTRA_CONSTRAINTS)
+  puts "constraints added from $::env(EXTRA_CONSTRAINTS)"
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF)]} {

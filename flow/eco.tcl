@@ -1,0 +1,149 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+
+# ROUTED TIMING
+# The flow's SDC is read again on the built tree, as after the clock tree, and both corners take
+# the routed layout's extracted parasitics
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+proc read_routed_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+  }
+}
+read_routed_parasitics
+
+proc slack_summary {label} {
+  set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
+  set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
+  set tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
+  utl::info FLW 950 [format "%s: worst setup slack %.3f ns, worst hold slack %.3f ns, setup TNS %.3f ns" \
+    $label $setup $hold $tns]
+  return [list $setup $hold]
+}
+lassign [slack_summary "routed"] setup_before hold_before
+
+# CELLS AND NETS BEFORE
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getPlacementStatus]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# REPAIR
+# Small margins only: the extracted layout is what sign-off reads, and each repaired net is routed
+# again
+# The routed database's guides miss the antenna diodes added after detailed routing, and repair
+# builds its buffer trees from them, so global routing runs once afresh. Repaired nets are then
+# estimated from those routes, and every other net keeps its extracted parasitics.
+remove_fillers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_routed_parasitics
+# Buffer removal under incremental global routing broke its edge usage count (GRT-0228) in a
+# trial on an earlier routed database
+repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02 -skip_buffer_removal -verbose
+slack_summary "after repair, repaired nets estimated"
+utl::info FLW 951 "[expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added by repair."
+
+# LEGALIZATION
+# Cells that repair left alone stay where they are; only new and resized cells move
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend changed_cells $inst
+    continue
+  }
+  lassign [dict get $cells_before $name] master location status
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend changed_cells $inst
+  } elseif {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 2] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+utl::info FLW 952 "[llength $changed_cells] cells new or resized."
+
+# REROUTED NETS
+# Every net whose pins changed, or that reaches a cell that was new, resized or moved, loses its
+# wires and is routed again
+set reroute {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set reroute $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  lassign [dict get $cells_before $name] master location
+  if {[$inst getLocation] eq $location && [[$inst getMaster] getName] eq $master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+dict for {name net} $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 953 "[dict size $reroute] nets routed again."
+global_route -end_incremental
+global_connect
+
+# DETAILED ROUTING
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 954 "The design has unrouted nets after the ECO."
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# RESULT
+# The final report extracts the new layout and times it
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
