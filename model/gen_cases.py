@@ -155,6 +155,7 @@ class Case:
     peak: int = None           # expected t_peak where the case needs it exactly
     peak_tolerance: int = PEAK_TOLERANCE
     min_hypothesis_ratio: float = 1.2
+    phases: tuple = None       # PHASE values in place of the firmware's rule
 
 
 # SKIP MARGINS
@@ -204,7 +205,17 @@ CASES = [
     # Every metric is 0, so only the one-segment rule makes hypothesis 8 the best
     Case("one_segment_zero", seed=13, groups=2, base=100, nominal=1248, true_offset=None,
          segment_count=1),
+    # Together the two sweeps reach every entry of the twiddle table (asserted in main). At
+    # hypothesis 8 every twiddle is (255, 0), so that hypothesis alone adds the NPSS coherently.
+    Case("twiddle_a", seed=14, groups=1, base=1240, nominal=1248, true_offset=1244,
+         signal_rms=3.0, hypothesis=8,
+         phases=(22, 84, 85, 164, 283, 308, 356, 364, 372, 476, 493)),
+    Case("twiddle_b", seed=15, groups=1, base=1240, nominal=1248, true_offset=1243,
+         signal_rms=3.0, hypothesis=8,
+         phases=(521, 565, 576, 625, 644, 692, 700, 780, 788, 964, 1020)),
 ]
+
+TWIDDLE_SWEEPS = ["twiddle_a", "twiddle_b"]
 
 
 def search_end(case, lanes):
@@ -215,6 +226,15 @@ def search_end(case, lanes):
 
 def phase(start):
     return (14 * start + 15) // 30 % 1024
+
+
+def sweep_reaches_every_twiddle():
+    indices = set()
+    for case in CASES:
+        if case.name in TWIDDLE_SWEEPS:
+            for h in range(model.HYPOTHESES):
+                indices |= {int(index) for index in model.twiddle_index(h, case.phases)}
+    return indices == set(range(256))
 
 
 def primary_pattern(case):
@@ -262,7 +282,8 @@ def build(case):
     ]
     for s in range(model.MAX_SEGMENTS):
         start = starts[s] if s < case.segment_count else 0
-        registers.append((model.SEG_START + 4 * s, start | phase(start) << 16))
+        step = phase(start) if case.phases is None else case.phases[s]
+        registers.append((model.SEG_START + 4 * s, start | step << 16))
     reference = [0] * 256
     for w in sorted(reference_words):
         registers.append((model.REFERENCE + 4 * w, reference_words[w]))
@@ -352,6 +373,7 @@ def differences(root=CASE_ROOT, cases=CASES):
 
 
 def main():
+    assert sweep_reaches_every_twiddle()
     parser = argparse.ArgumentParser(description="Write the test cases under tests/cases.")
     parser.add_argument("--check", action="store_true",
                         help="regenerate in memory and compare with the files on disk")

@@ -1021,7 +1021,7 @@ module consett_sync_tb;
   task automatic test_frequency();
     case_options_t options;
     logic [63:0] record;
-    $display("run frequency covers DR-1 (two-segment LTE-M, one-segment flag and rule) and DR-2 (hypothesis 0, segment 5)");
+    $display("run frequency covers DR-1 (two-segment LTE-M, one-segment flag and rule) and DR-2 (hypothesis 0, segment 5), and half the twiddle table");
     options = default_options();
     options.by_command = 1'b1;
     run_case("ltem_two", options);
@@ -1050,6 +1050,16 @@ module consett_sync_tb;
     run_case("hyp0_cover", options);
     if (case_segments[3:0] < 6 || !case_segments[21])
       fail("hyp0_cover does not use a negated segment 5");
+
+    // TWIDDLE ENTRIES
+    // The PHASE values of twiddle_b and of twiddle_a, which the bist run uses, reach all 256
+    // entries between them.
+    options = default_options();
+    options.by_command = 1'b1;
+    options.poll_cycles = 0;
+    run_case("twiddle_b", options);
+    if (case_segments[3:0] != 11 || expected[1][31:28] != 8)
+      fail("twiddle_b does not expect hypothesis 8 over eleven segments");
   endtask
 
   // RUN: SECONDARY CHECK
@@ -1471,7 +1481,9 @@ module consett_sync_tb;
     logic [7:0] addresses [0:11];
     bit ok;
     int checked_before;
-    $display("run bist covers DR-7 (bist_en during a search, BIST accesses, normal case after)");
+    longint record_delay;
+    int bist_leads [0:4] = '{30, 20, 14, 7, 5};
+    $display("run bist covers DR-7 (bist_en during a search, BIST accesses, normal case after on the other half of the twiddle table, bist_en in each step of the correction)");
 
     // BIST_EN DURING A SEARCH
     options = default_options();
@@ -1562,7 +1574,36 @@ module consett_sync_tb;
 
     // NORMAL CASE AFTER BIST
     options = default_options();
-    run_case("small", options);
+    run_case("twiddle_a", options);
+
+    // BIST_EN DURING THE SELECTION AND THE CORRECTION
+    // A search started by wake takes the same cycles in every run, so the case above gives
+    // the cycle of the record, and each run below raises bist_en a set number of cycles
+    // before it: in the hypothesis scan, the neighbour reads, the frequency division, the
+    // split's load and the split.
+    record_delay = record_rise_cycle - capture_end_cycle;
+    options.write_reference = 1'b0;
+    options.verify = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      begin_case("twiddle_a", options, ok);
+      if (!ok)
+        break;
+      wait_capture_beats(CAPTURE_SAMPLES);
+      while (cycle < capture_end_cycle + record_delay - longint'(bist_leads[i]))
+        next_clk();
+      bist_en = 1'b1;
+      expect_no_record($sformatf("after bist_en rose %0d cycles before the record", bist_leads[i]), 40);
+      read_status(status);
+      if (!status[STATUS_BIST_ABORT] || status[STATUS_BUSY] || status[STATUS_DONE])
+        fail($sformatf("bist_en %0d cycles before the record: STATUS 0x%08h", bist_leads[i], status));
+      expect_irq(1'b1, "with BIST_ABORT from the correction");
+      clear_status(STATUS_BIST_ABORT);
+      next_clk();
+      bist_en = 1'b0;
+      stream_stop();
+      wait_clk(20);
+    end
+    expect_idle("after bist_en during the correction");
   endtask
 
   // RUN: CORE RESET ALONE
