@@ -138,12 +138,15 @@ PLACED_DB = $(FLOW_RESULTS)/3_place.odb
 # Every stage to GDS, the routed ECO and the views, every signoff check, then the project's own
 # checks and their bad inputs. The own checks run whatever the verdict, and the target fails if
 # any part does.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that later runs are held to
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final eco views
 	mkdir -p build/signoff
 	rm -f build/signoff/full.failed
-	$(SIGNOFF) > build/signoff/full.log 2>&1 || touch build/signoff/full.failed
+	$(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/full.log 2>&1 || touch build/signoff/full.failed
 	tail -1 build/signoff/full.log
 	$(MAKE) --no-print-directory own-checks || touch build/signoff/full.failed
 	$(MAKE) --no-print-directory own-checks-bad || touch build/signoff/full.failed
@@ -295,7 +298,7 @@ mutants:
 
 # CONTINUOUS INTEGRATION
 ci: model-check
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/ci/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/ci/function
 	$(MAKE) --no-print-directory flow-ci
 	$(SIGNOFF) --early $(PLACED_DB) --out build/ci/early
 	@echo "ci: 5 passed, 0 failed"

@@ -50,22 +50,26 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Small margins only: the extracted layout is what sign-off reads, and each repaired net is routed
-# again
-# The routed database's guides miss the antenna diodes added after detailed routing, and repair
-# builds its buffer trees from them, so global routing runs once afresh. Repaired nets are then
-# estimated from those routes, and every other net keeps its extracted parasitics.
+# again. Repaired nets are estimated from the stored global routes, and every other net keeps its
+# extracted parasitics. Global routing afresh gave every net new guides and the detailed router
+# then routed them all again, so the stored guides stay.
 remove_fillers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_routed_parasitics
-# Buffer removal under incremental global routing broke its edge usage count (GRT-0228) in a
-# trial on an earlier routed database
-repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02 -skip_buffer_removal -verbose
+
+# Buffer removal under incremental global routing broke its edge usage count (GRT-0228), and
+# rebuffering stopped on a net whose stored guides missed a pin (RSZ-0074), both in trials on an
+# earlier routed database. Removal stays off, and a stopped repair runs again without buffering.
+set repair_args {-setup -hold -setup_margin 0.02 -hold_margin 0.02 -skip_buffer_removal -verbose}
+if {[catch {repair_timing {*}$repair_args} message]} {
+  utl::warn FLW 955 "Repair stopped ($message); repairing again without buffering."
+  repair_timing {*}$repair_args -skip_buffering
+}
 slack_summary "after repair, repaired nets estimated"
 utl::info FLW 951 "[expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added by repair."
 
