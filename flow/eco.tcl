@@ -23,6 +23,7 @@ proc slack_summary {label} {
   return [list $setup $hold]
 }
 lassign [slack_summary "routed"] setup_before hold_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # CELLS AND NETS BEFORE
 set block [ord::get_db_block]
@@ -65,12 +66,20 @@ read_routed_parasitics
 # Buffer removal under incremental global routing broke its edge usage count (GRT-0228), and
 # rebuffering stopped on a net whose stored guides missed a pin (RSZ-0074), both in trials on an
 # earlier routed database. Removal stays off, and a stopped repair runs again without buffering.
+# The memory antenna diodes join their nets after the flow's last electrical repair, so the
+# memories' data-in nets break the slew and fanout limits and their read-data outputs the
+# capacitance limit. Electrical repair comes first.
+if {[catch {repair_design -verbose} message]} {
+  utl::warn FLW 956 "Electrical repair stopped ($message)."
+}
+
 set repair_args {-setup -hold -setup_margin 0.02 -hold_margin 0.02 -skip_buffer_removal -verbose}
 if {[catch {repair_timing {*}$repair_args} message]} {
   utl::warn FLW 955 "Repair stopped ($message); repairing again without buffering."
   repair_timing {*}$repair_args -skip_buffering
 }
 slack_summary "after repair, repaired nets estimated"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::info FLW 951 "[expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added by repair."
 
 # LEGALIZATION
