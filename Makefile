@@ -74,8 +74,9 @@ final-picture:
 		-rd picture=$(FLOW_REPORTS)/final.png -rd lefs="$(TECH_LEFS)"
 
 # ECO
-# Repair on the routed database from its extracted parasitics, then the flow's final report and
-# GDS, as the variant eco. It is redone only when the routed database's content changes.
+# Repair on the routed database from its parasitics extracted at each corner, then the flow's
+# final report and GDS, as the variant eco. It is redone only when the routed database or the
+# ECO's scripts change in content.
 FLOW_ECO = $(FLOW_WORK)/results/ihp-sg13g2/consett_sync/eco
 FLOW_FINAL = $(FLOW_ECO)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
@@ -83,14 +84,15 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 .PHONY: eco
 eco:
 	mkdir -p $(FLOW_ECO)
-	sha1sum $(FLOW_RESULTS)/6_final.odb | cut -d' ' -f1 > $(FLOW_ECO)/source.new
+	sha1sum $(FLOW_RESULTS)/6_final.odb flow/eco_extract.tcl flow/eco.tcl | cut -d' ' -f1 \
+		> $(FLOW_ECO)/source.new
 	if cmp -s $(FLOW_ECO)/source.new $(FLOW_ECO)/source.sha1 && test -e $(FLOW_ECO)/6_final.gds; then \
-		echo "eco: routed database unchanged, ECO kept"; \
+		echo "eco: routed database and ECO scripts unchanged, ECO kept"; \
 	else \
 		rm -f $(FLOW_ECO)/source.sha1 $(FLOW_ECO)/6_*; \
 		cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO)/6_0_routed.odb; \
-		cp $(FLOW_RESULTS)/6_final.spef $(FLOW_ECO)/6_0_routed.spef; \
 		cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/6_0_routed.sdc; \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract; \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
 		$(ECO_ORFS) do-6_report do-gds; \
 		mv $(FLOW_ECO)/source.new $(FLOW_ECO)/source.sha1; \

@@ -2,14 +2,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 
 # ROUTED TIMING
-# The flow's SDC is read again on the built tree, as after the clock tree, and both corners take
-# the routed layout's extracted parasitics
+# The flow's SDC is read again on the built tree, as after the clock tree, and each corner takes
+# the routed layout's parasitics at its own capacitance (flow/eco_extract.tcl)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 proc read_routed_parasitics {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed_$corner.spef
   }
 }
 read_routed_parasitics
@@ -27,6 +27,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # CELLS AND NETS BEFORE
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -52,8 +53,8 @@ foreach net [$block getNets] {
 # REPAIR
 # Small margins only: the extracted layout is what sign-off reads, and each repaired net is routed
 # again. Repaired nets are estimated from the stored global routes, and every other net keeps its
-# extracted parasitics. Global routing afresh gave every net new guides and the detailed router
-# then routed them all again, so the stored guides stay.
+# extracted parasitics. Global routing is not run afresh, so the untouched nets keep the guides
+# they were routed on.
 remove_fillers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -63,16 +64,16 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_routed_parasitics
 
-# Buffer removal under incremental global routing broke its edge usage count (GRT-0228), and
-# rebuffering stopped on a net whose stored guides missed a pin (RSZ-0074), both in trials on an
-# earlier routed database. Removal stays off, and a stopped repair runs again without buffering.
 # The memory antenna diodes join their nets after the flow's last electrical repair, so the
 # memories' data-in nets break the slew and fanout limits and their read-data outputs the
 # capacitance limit. Electrical repair comes first.
-if {[catch {repair_design -verbose} message]} {
+if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
   utl::warn FLW 956 "Electrical repair stopped ($message)."
 }
 
+# Buffer removal under incremental global routing broke its edge usage count (GRT-0228), and
+# rebuffering stopped on a net whose stored guides missed a pin (RSZ-0074), both in trials on an
+# earlier routed database. Removal stays off, and a stopped repair runs again without buffering.
 set repair_args {-setup -hold -setup_margin 0.02 -hold_margin 0.02 -skip_buffer_removal -verbose}
 if {[catch {repair_timing {*}$repair_args} message]} {
   utl::warn FLW 955 "Repair stopped ($message); repairing again without buffering."

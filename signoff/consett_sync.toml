@@ -104,6 +104,11 @@ reason = "scan chains are stitched after placement, and scan_out is tied low in 
 
 # STRUCTURE
 [[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "paddr is a byte address and the registers are words, so bits 1..0 are ignored (interface description, APB)"
+
+[[allow]]
 what = "latch"
 names = ["u_scan_lockup"]
 reason = "scan lockup latch where chain 1 passes from the pclk flops to the clk flops"
