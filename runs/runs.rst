@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner in ``func``, hold is the worst hold slack at either corner. A dash is a stage the run did not reach.
+Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner in ``func``, hold is the worst hold slack at either corner. From R06 on, a routed figure names the extraction it rests on: the flow's nominal one or signoff's, which takes 1.12 times the capacitance at the slow corner. A dash is a stage the run did not reach.
 
 .. list-table::
    :header-rows: 1
@@ -56,3 +56,23 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
      - 0
      - 828,714
      - r05_first_route
+   * - R06
+     - 145b9c9 frozen, flow 4b2ff98, ECO 42e5c04
+     - GDS, routed ECO and the full signoff run (SIGNOFF FAIL)
+     - -0.068 (flow), -0.619 (signoff)
+     - -0.09 (flow), -24.89 (signoff)
+     - +0.031 (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 864,814
+     - r06_release
+   * - R07
+     - 145b9c9 frozen, ECO 6e1c2e8 on R06's routed database
+     - routed ECO, signoff timing and layout checks only
+     - -0.386 (signoff)
+     - -4.18 (signoff)
+     - +0.023 (signoff)
+     - -
+     - not run
+     - 865,340
+     - r07_eco_corners
