@@ -1,7 +1,4 @@
-proc fail {message} {
-  puts "FAIL $message"
-  exit 1
-}
+source [file join [file dirname [info script]] own_check.tcl]
 
 # CORNER AND MODE
 set libraries {
@@ -41,30 +38,10 @@ set constraints constraints/consett_sync_$mode.sdc
 if {[catch {read_sdc $constraints} message]} {
   fail "cannot read $constraints: $message"
 }
-
-# A file given for a test of this check adds its own constraints
-if {[info exists ::env(EXTRA_CONSTRAINTS)]} {
-  if {![file exists $::env(EXTRA_CONSTRAINTS)]} {
-    fail "no constraints at $::env(EXTRA_CONSTRAINTS)"
-  }
-  source $::env(EXTRA_CONSTRAINTS)
-  puts "constraints added from $::env(EXTRA_CONSTRAINTS)"
-}
+read_extra_constraints
 set_propagated_clock [all_clocks]
 
-source $platform/setRC.tcl
-if {[info exists ::env(SPEF)]} {
-  if {![file exists $::env(SPEF)]} {
-    fail "no parasitics at $::env(SPEF)"
-  }
-  if {[catch {read_spef $::env(SPEF)} message]} {
-    fail "cannot read $::env(SPEF): $message"
-  }
-  puts "$corner $mode: parasitics from $::env(SPEF), $tree_buffers tree buffers"
-} else {
-  estimate_parasitics -placement
-  puts "$corner $mode: parasitics estimated from placement, $tree_buffers tree buffers"
-}
+puts "$corner $mode: [read_parasitics], $tree_buffers tree buffers"
 
 # LIBERTY LIMITS
 # A pin's limit is its own max_transition, else its bus's, else its library's

@@ -1,7 +1,4 @@
-proc fail {message} {
-  puts "FAIL $message"
-  exit 1
-}
+source [file join [file dirname [info script]] own_check.tcl]
 
 # Memory clock lead over the mean flop arrival, in ns. The plan sets 0.7 at slow and 0.3 at
 # fast. Less lead hands the memory inputs' hold to repair buffers, more takes it from their
@@ -51,29 +48,9 @@ set ::clock_tree_built 1
 if {[catch {read_sdc constraints/consett_sync_func.sdc} message]} {
   fail "cannot read constraints/consett_sync_func.sdc: $message"
 }
-
-# A file given for a test of this check adds its own constraints
-if {[info exists ::env(EXTRA_CONSTRAINTS)]} {
-  if {![file exists $::env(EXTRA_CONSTRAINTS)]} {
-    fail "no constraints at $::env(EXTRA_CONSTRAINTS)"
-  }
-  source $::env(EXTRA_CONSTRAINTS)
-  puts "constraints added from $::env(EXTRA_CONSTRAINTS)"
-}
+read_extra_constraints
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-if {[info exists ::env(SPEF)]} {
-  if {![file exists $::env(SPEF)]} {
-    fail "no parasitics at $::env(SPEF)"
-  }
-  if {[catch {read_spef $::env(SPEF)} message]} {
-    fail "cannot read $::env(SPEF): $message"
-  }
-  puts "$corner: parasitics from $::env(SPEF), $tree_buffers tree buffers"
-} else {
-  estimate_parasitics -placement
-  puts "$corner: parasitics estimated from placement, $tree_buffers tree buffers"
-}
+puts "$corner: [read_parasitics], $tree_buffers tree buffers"
 
 # INSERTION DELAY AND SKEW
 # Late arrival of the rising edge at each flip-flop's clock pin, derated as the SDC sets

@@ -1,7 +1,4 @@
-proc fail {message} {
-  puts "FAIL $message"
-  exit 1
-}
+source [file join [file dirname [info script]] own_check.tcl]
 
 set period 7.233
 set unused_limit 0.35
@@ -56,19 +53,7 @@ if {$tree_buffers > 0} {
   puts "clocks ideal: the database has no clock tree"
 }
 
-source $platform/setRC.tcl
-if {[info exists ::env(SPEF)]} {
-  if {![file exists $::env(SPEF)]} {
-    fail "no parasitics at $::env(SPEF)"
-  }
-  if {[catch {read_spef $::env(SPEF)} message]} {
-    fail "cannot read $::env(SPEF): $message"
-  }
-  puts "parasitics from $::env(SPEF)"
-} else {
-  estimate_parasitics -placement
-  puts "parasitics estimated from placement"
-}
+puts [read_parasitics]
 
 # WORST PATH INTO EACH STAGE
 # The path delay runs from the launching clock's arrival at its register to the data arrival,
