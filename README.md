@@ -15,8 +15,8 @@ The RTL is frozen at commit 145b9c9 (specification, RTL freeze), and the outline
 | core clock, slow corner, 5% OCV | 7.233 ns | WNS -0.386 ns, 51 endpoints, TNS -4.18 ns (signoff, R07); -0.619 ns in R06's full run | R07, R06 |
 | hold, both corners, both modes | no negative slack | +0.023 ns (signoff, R07); +0.031 ns in R06 | R07, R06 |
 | cycles per pass (±0.65 ms span) | at most 90 | 88.70 (444,210 cycles, 5,008 passes) | bench workload, commit 5f3dce2 |
-| bench runs | all pass | 12 of 12; mutants 26 of 30 and 19 of 20 in the control draw; gate-level, 24 of 24 runs on both netlists | CI trial at commit 42e5c04, R06 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | CI trial at commit 42e5c04 |
+| bench runs | all pass | 12 of 12; mutants 26 of 30 and 19 of 20 in the control draw; gate-level, 24 of 24 runs on both netlists | CI trial at commit 07b8579, R06 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | CI trial at commit 07b8579 |
 | combiner latency | at most 9 cycles | 4 cycles | `make own-checks`, R06 |
 | placed cells | about 31,000 | 48,272 at F = 1 (36,525 logic, 5,988 flops, 5,759 buffers) | R06 |
 | starting utilization | 56% | 56.1% on the floorplan, 56.5% with the clones after placement | R06 |
