@@ -55,3 +55,7 @@ output_ns = [0.0, 9.4]
 figure = "cycles_per_pass"
 value = "bench_search_cycles / bench_search_passes"
 max = 90
+
+[[goal]]
+figure = "die_area_um2"
+max = 1800611
