@@ -457,6 +457,7 @@ module consett_sync #(
   logic [2:0]                   result_index;
   logic [1:0]                   result_kind;
   logic                         result_final;
+  logic [4*COMBINER_LANES-1:0]  next_hypothesis;
 
   cs_combiner #(
     .COMBINER_LANES (COMBINER_LANES)
@@ -486,7 +487,8 @@ module consett_sync #(
     .result_offset     (result_offset),
     .result_index      (result_index),
     .result_kind       (result_kind),
-    .result_final      (result_final)
+    .result_final      (result_final),
+    .next_hypothesis   (next_hypothesis)
   );
 
   // PEAK TRACKER
@@ -500,6 +502,7 @@ module consett_sync #(
     .search_kind       (search_kind),
     .search_abort      (search_abort),
     .search_done       (search_done),
+    .next_hypothesis   (next_hypothesis),
     .result_valid      (result_valid),
     .result_re         (result_re),
     .result_im         (result_im),

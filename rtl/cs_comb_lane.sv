@@ -151,10 +151,11 @@ module cs_comb_lane (
 
   // STAGE C2
   // Offset k's sum sits at the head after k turns, so the eight sums circulate instead of
-  // being addressed; the shift is stopped between segments by the gate
+  // being addressed; the shift is stopped between segments by the gate. The sums are a packed
+  // array, since synthesis maps an unpacked one as a memory and merges its words under new names.
   logic               accumulator_clock;
-  logic signed [17:0] circulate_re [8];
-  logic signed [17:0] circulate_im [8];
+  logic [7:0][17:0]   circulate_re;
+  logic [7:0][17:0]   circulate_im;
   logic signed [17:0] base_re;
   logic signed [17:0] base_im;
   logic [25:0]        flip;

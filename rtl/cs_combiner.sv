@@ -33,7 +33,10 @@ module cs_combiner #(
   output logic [11:0]                  result_offset,
   output logic [2:0]                   result_index,
   output logic [1:0]                   result_kind,
-  output logic                         result_final    // last offset of the search
+  output logic                         result_final,   // last offset of the search
+
+  // TABLE SELECT, PEAK STAGE C2
+  output logic [4*COMBINER_LANES-1:0]  next_hypothesis  // result_hypothesis of the next cycle
 );
 
   localparam int F = COMBINER_LANES;
@@ -189,6 +192,7 @@ module cs_combiner #(
     assign result_re[18 * l +: 18] = total_re;
     assign result_im[18 * l +: 18] = total_im;
     assign result_hypothesis[4 * l +: 4] = c3_tag.hypothesis + 4'(l);
+    assign next_hypothesis[4 * l +: 4] = c2_tag.hypothesis + 4'(l);
   end
 
   assign result_offset = c3_tag.offset + 12'(c3_index);

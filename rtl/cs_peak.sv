@@ -10,6 +10,9 @@ module cs_peak #(
   input  logic                         search_abort,
   output logic                         search_done,
 
+  // TABLE SELECT, STAGE C2
+  input  logic [4*COMBINER_LANES-1:0]  next_hypothesis,
+
   // OFFSET SUMS, STAGE C3
   input  logic [COMBINER_LANES-1:0]    result_valid,
   input  logic [18*COMBINER_LANES-1:0] result_re,
@@ -44,7 +47,6 @@ module cs_peak #(
   logic [23:0]  metric_sum [F];
   logic [23:0]  metric_carry [F];
   logic [F-1:0] c4_valid;
-  logic [3:0]   c4_hypothesis [F];
   logic [11:0]  c4_offset;
   logic [2:0]   c4_index;
   logic [1:0]   c4_kind;
@@ -87,7 +89,6 @@ module cs_peak #(
 
       metric_sum[l] <= rows[3 * SQUARE_ROWS - 6];
       metric_carry[l] <= rows[3 * SQUARE_ROWS - 5];
-      c4_hypothesis[l] <= result_hypothesis[4 * l +: 4];
     end
     c4_offset <= result_offset;
     c4_index <= result_index;
@@ -125,11 +126,34 @@ module cs_peak #(
     end
   end
 
+  // STAGE C2 TABLE SELECT
+  // The entry select and the bypass flag are registered from the next hypothesis, so that stage
+  // C3 is a one-hot AND-OR into the held copy. Lane l owns hypotheses l, l + F and so on.
+  localparam int OWN_ENTRIES = 16 / F;
+
+  logic [15:0]  entry_select;          // one-hot entry read in stage C3
+  logic [F-1:0] bypass;                // entry read is the one stage C4 writes
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 16; h++) begin
+      entry_select[h] <= next_hypothesis[4 * (h % F) +: 4] == 4'(h);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bypass <= '0;
+    end else begin
+      for (int l = 0; l < F; l++) begin
+        bypass[l] <= result_valid[l] && result_kind == 2'd0 && !search_abort
+                  && result_hypothesis[4 * l +: 4] == next_hypothesis[4 * l +: 4];
+      end
+    end
+  end
+
   // STAGE C3 TABLE READ
   // Each lane reads its entry in stage C3 into a held copy, so that stage C4 compares against
   // registers. An entry that stage C4 updates in the same cycle is taken from the update.
-  // Lane l owns hypotheses l, l + F and so on.
-  localparam int OWN_ENTRIES = 16 / F;
 
   typedef struct packed {
     logic [23:0] best;
@@ -150,18 +174,16 @@ module cs_peak #(
   always_ff @(posedge clk) begin
     for (int l = 0; l < F; l++) begin
       entry_t read;
-      logic   same;
 
       read = '0;
       for (int m = 0; m < OWN_ENTRIES; m++) begin
-        if (result_hypothesis[4 * l +: 4] == 4'(l + F * m)) begin
+        if (entry_select[l + F * m]) begin
           read = read | entry[l + F * m];
         end
       end
-      same = c4_valid[l] && c4_kind == 2'd0 && c4_hypothesis[l] == result_hypothesis[4 * l +: 4];
       if (clearing) begin
         held[l] <= EMPTY_ENTRY;
-      end else if (same) begin
+      end else if (bypass[l]) begin
         held[l] <= updated[l];
       end else begin
         held[l] <= read;
@@ -174,8 +196,7 @@ module cs_peak #(
       c4_write <= 16'd0;
     end else begin
       for (int h = 0; h < 16; h++) begin
-        c4_write[h] <= result_valid[h % F] && result_kind == 2'd0
-                    && result_hypothesis[4 * (h % F) +: 4] == 4'(h) && !search_abort;
+        c4_write[h] <= result_valid[h % F] && result_kind == 2'd0 && entry_select[h] && !search_abort;
       end
     end
   end
