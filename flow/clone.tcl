@@ -137,7 +137,10 @@ foreach entry $broadcast {
       continue
     }
     incr suffix
-    set copy [odb::dbInst_create $block $master ${name}_clone_$suffix]
+    # The copy's name puts the suffix on the register's own name, ahead of the cell type that
+    # synthesis appended, so that equivalence checks pair the copy with its original
+    regexp {^(.*?)(\$_[A-Z0-9_]+_)?$} $name -> register cell_type
+    set copy [odb::dbInst_create $block $master ${register}_clone_$suffix$cell_type]
     set copy_net [odb::dbNet_create $block [$net getName]_clone_$suffix]
     foreach iterm [$inst getITerms] {
       set input_net [$iterm getNet]

@@ -25,6 +25,8 @@ export ADDITIONAL_TYP_LIBS = $(MEMORY_DIR)/lib/$(MEMORY)_typ_1p20V_25C.lib
 
 # CORNERS
 export CORNERS = slow fast
+# Wire estimates at sign-off's corner capacitance factors
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 # Synthesis maps against the slow corner, where the period is set
 export LIB_FILES = $(SLOW_LIB_FILES)
 
@@ -69,8 +71,17 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
-# Placed and tree estimates read 0.3 to 0.6 ns better than the extracted route here (run R05)
-export SETUP_SLACK_MARGIN = 0.3
+# On R06's routed database the placement estimate, at sign-off's capacitance factor, read the 20
+# worst setup endpoints 0.43 ns better than sign-off on average and 0.69 ns at most, while the
+# flow's own extraction agreed exactly (correlation table in the R08 record). The repair after the
+# tree aims above the mean.
+export SETUP_SLACK_MARGIN = 0.4
+
+# ELECTRICAL REPAIR
+# Most of the estimate's error lies on long nets driven by small cells, whose slew the estimate
+# puts 20 to 30% low; electrical repair keeps slew and load well inside the limits.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

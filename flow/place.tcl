@@ -1,3 +1,6 @@
+# The stage reads the platform's nominal estimate after loading, so the corner factors are set again
+source [file join [file dirname [info script]] set_rc.tcl]
+
 # Buffers and ties from repair join the supply nets
 global_connect
 
@@ -14,8 +17,8 @@ estimate_parasitics -placement
 set copies {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  regsub {_clone_[0-9]+$} $name {} original
-  if {$original eq $name} continue
+  if {![regexp {^(.*)_clone_[0-9]+(\$_[A-Z0-9_]+_)?$} $name -> register cell_type]} continue
+  set original $register$cell_type
   dict lappend copies $original $name
 }
 
