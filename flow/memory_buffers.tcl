@@ -8,8 +8,6 @@ set core [$block getCoreArea]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set site_width [expr {round(0.48 * $dbu)}]
 set row_height [expr {round(3.78 * $dbu)}]
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set halo [expr {round($halo_y * $dbu)}]
 set buffer_width [$buffer_master getWidth]
 set row_orient {}
 foreach row [$block getRows] {
@@ -21,6 +19,7 @@ set buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  set halo [[$inst getHalo] yMin]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
