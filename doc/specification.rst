@@ -51,7 +51,7 @@ Accumulation
    The offset's sum over the segments of the search is ACC(h, t) = sum over s < ``SEG_COUNT`` of R(t, s), 18 bits per part, which cannot overflow (11 × 4,088 < 2^17).
 
 Metric
-   M(h, t) = (ACC_re >> 6)^2 + (ACC_im >> 6)^2, truncated to 24 bits. The shift keeps the top 12 bits of each 18-bit sum.
+   M(h, t) = (ACC_re >> 6)^2 + (ACC_im >> 6)^2, truncated to 24 bits. The shift keeps the top 12 bits of each 18-bit sum. Because |S| is at most 2,048 and every twiddle is at most 256.6 in magnitude, every metric is below 125,600 (2^17 is 131,072), so bits 23 to 17 of every metric, and bits 13 to 7 of ``QUALITY``, always read 0 and the truncation never acts.
 
 Peak table
    For each hypothesis the table keeps the best offset and the second-best offset with their metrics. Offsets reach the table in increasing order. A new offset replaces the best if the best is empty or the new metric is strictly greater, and the old best, if any, then becomes the second. Otherwise it replaces the second if the second is empty or the new metric is strictly greater. Ties therefore keep the earliest offset. Every entry is emptied when a search starts, and an empty entry reads as metric 0 and offset 0.
@@ -66,6 +66,8 @@ Taps of the primary pattern come from reference words 0 to 7 for every segment w
 Every window read covers 16 samples from a multiple of four. Segment s of group g needs samples a to a + 134, where a = t0 + START[s] and t0 = ``BASE`` + 8g. These lie in the nine blocks from a & ~3, so the configuration is valid only if every segment of the last group satisfies a ≤ 3,955.
 
 The first pass of a group reads nine blocks per segment and keeps the samples beyond the eighth block (up to ten per segment) in a tail cache. Later passes of the group read eight blocks per segment and take the rest from the cache. With eleven segments a group therefore takes 99 + (16/F - 1) × 88 cycles. This gives 88.7, 89.4 and 90.75 cycles per pass at F = 1, 2 and 4 against the budget of 90. The ±0.65 ms span (offsets -1,248 to +1,248 around the nominal position, 2,497 offsets) is 313 groups and takes 223,795 cycles at F = 2, which is 1.62 ms.
+
+Without the secondary check, ``corr_valid`` rises at most 64 cycles after the search's window reads, which take G × (9 + 8 (16/F - 1)) × ``SEG_COUNT`` cycles from the last accepted beat of the capture. With ``SEG_COUNT`` = 1, hypothesis 8 is taken without a scan of the table, and ``corr_valid`` rises at most 46 cycles after the 9G reads.
 
 Best hypothesis and corrections
 -------------------------------
@@ -119,14 +121,14 @@ Clocks and resets
 
 All logic but the APB slave runs on ``clk``. Every APB access becomes one request that crosses into ``clk`` on a toggle (``request_toggle``) through a two-flop synchronizer, with its address, direction and data held in ``pclk`` registers (``request_address``, ``request_write``, ``request_wdata``). The core performs the access and answers with ``ack_toggle``, holding ``ack_rdata`` and ``ack_error`` in ``clk`` registers, and the answer ends the APB wait state. Each held register is stable for at least two cycles of the receiving clock before its toggle is seen there, which the crossing bound of 7.0 ns guarantees. The core answers a write in the cycle that performs it, so ``ack_toggle`` changes at the same clock edge that writes the register or memory.
 
-Both resets are asserted asynchronously and released through a reset synchronizer in their own domain. The handshake belongs to the APB reset domain at both ends: ``presetn`` clears the toggles and the core's end of the handshake, which follows ``presetn`` brought into ``clk`` by one synchronizer, and the request synchronizer empties within two ``clk`` edges after the toggle is cleared. ``rst_n`` clears none of them. The core copies a request into its own registers as it takes it, so every decode starts from ``clk`` registers. ``rst_n`` only stops the core from taking a request. Each side sees the other's reset through a synchronizer, and the bridge answers at once with ``pslverr`` (``pready`` high in the first access cycle) until both sides are out of reset and the handshake is idle.
+Both resets are asserted asynchronously and released through a reset synchronizer in their own domain. The handshake belongs to the APB reset domain at both ends: ``presetn`` clears the toggles and the core's end of the handshake, which follows ``presetn`` brought into ``clk`` by one synchronizer, and the request synchronizer empties within two ``clk`` edges after the toggle is cleared. ``rst_n`` clears none of them. The core copies a request into its own registers as it takes it, so every decode starts from ``clk`` registers. ``rst_n`` only stops the core from taking a request. Each side sees the other's reset through a synchronizer, and the bridge answers with ``pslverr`` until both sides are out of reset and the handshake is idle.
 
 A reset of one domain alone does the following.
 
 - ``rst_n`` alone resets every ``clk`` register: the configuration, status, peak table, record and sequencer. ``s_axis_tready``, ``corr_valid`` and ``irq`` are 0 during the reset. The memories keep their contents. An APB access waiting for the core when ``rst_n`` falls is answered normally if the core performed it before ``rst_n`` fell, because its acknowledge is already on the way. The bridge waits two ``pclk`` cycles after it sees the reset for that acknowledge. Otherwise the access ends with ``pslverr`` and the bridge withdraws the request by toggling ``request_toggle`` back, while the core is still in reset, so the core never sees it. A write answered with ``pslverr`` is never performed, and a write answered without it is performed.
 - ``presetn`` alone resets the APB slave and the core's end of the handshake. The core's configuration, a search in progress and a waiting record are kept. A write in flight when ``presetn`` falls is either performed whole or not at all: a request that the core has already taken runs to its end on the held registers, which ``presetn`` does not clear, and no answer is given. No access is repeated after the release.
 
-Each reset must be asserted for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns). The longer case is ``rst_n`` during an access. The bridge sees the reset in ``pclk`` up to three cycles after it falls (70 ns with the 7.0 ns crossing bound), waits two cycles and withdraws the request in the third (63 ns), and the withdrawn toggle settles in ``clk`` and is absorbed by the core's end of the handshake within another 36 ns (crossing bound, three synchronizer edges and one register). That is about 170 ns, so 210 ns leaves about 40 ns before the core can take a request again. For ``presetn``, a request already taken by the core ends within four ``clk`` cycles, well inside the minimum length. The stream's ``s_axis_tready`` rises within three ``clk`` cycles after ``rst_n`` rises. An APB access that starts in the first cycles after either reset ends is refused with ``pslverr`` until the bridge sees both sides out of reset (about four ``pclk`` cycles), and a refused access has no effect.
+Each reset must be asserted for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns). The longer case is ``rst_n`` during an access. The bridge sees the reset in ``pclk`` up to three cycles after it falls (70 ns with the 7.0 ns crossing bound), waits two cycles and withdraws the request in the third (63 ns), and the withdrawn toggle settles in ``clk`` and is absorbed by the core's end of the handshake within another 36 ns (crossing bound, three synchronizer edges and one register). That is about 170 ns, so 210 ns leaves about 40 ns before the core can take a request again. For ``presetn``, a request already taken by the core ends within four ``clk`` cycles, well inside the minimum length. The stream's ``s_axis_tready`` rises within three ``clk`` cycles after ``rst_n`` rises. An APB access that starts in the first cycles after either reset ends is refused with ``pslverr``, and a refused access has no effect. An access whose setup phase is sampled at one of the first four ``pclk`` edges after ``presetn`` rises is refused: at the first two edges the APB slave is itself still in reset and answers in the second access cycle, at the third and fourth it answers in the first. An access sampled from the fifth edge on is accepted. After ``rst_n`` rises, an access sampled at one of the first two ``pclk`` edges is refused in its first access cycle, and one sampled from the fourth edge on is accepted.
 
 BIST
 ----

@@ -213,6 +213,11 @@ CASES = [
     Case("twiddle_b", seed=15, groups=1, base=1240, nominal=1248, true_offset=1243,
          signal_rms=3.0, hypothesis=8,
          phases=(521, 565, 576, 625, 644, 692, 700, 780, 788, 964, 1020)),
+    # Every sample saturates to -8 or 7 with the sign of its tap, which brings the metrics
+    # of the search and of the check close to the largest that the arithmetic allows.
+    Case("full_scale", seed=16, groups=1, base=1240, nominal=1248, true_offset=1244,
+         signal_rms=1000.0, noise=0.0, sec_enable=True, sec_distance=5760, sec_sequence="B",
+         sec_shift=1, hypothesis=8),
 ]
 
 TWIDDLE_SWEEPS = ["twiddle_a", "twiddle_b"]

@@ -282,6 +282,39 @@ def faulty_divider():
                                                   (t_peak - nominal) - 1920 * int((t_peak - nominal) / 1920)))
 
 
+# METRIC RANGE
+
+def check_metric_range(table=None):
+    c, d = table or (model.TWIDDLE_C, model.TWIDDLE_D)
+    failures = []
+
+    # A term x conj(c) is at most |-8 - 8j| x sqrt(2) = 16 in magnitude, so |S| <= 2048.
+    # Rounding moves each part of R by at most 1/2, and the floor of the shift by at most 1.
+    largest_twiddle = np.sqrt(c.astype(float) ** 2 + d.astype(float) ** 2).max()
+    rotated = 2048 * largest_twiddle / 256 + math.sqrt(0.5)
+    accumulated = model.MAX_SEGMENTS * rotated / 64
+    largest_metric = accumulated ** 2 + 2 * math.sqrt(2) * accumulated + 2
+    if largest_metric >= 1 << 17:
+        failures.append(f"a metric can reach {largest_metric:.0f}, at or above 2^17")
+
+    # the full-scale case comes near that bound in the search and in the check
+    registers, reference, stream, expected = model.read_case(gen_cases.CASE_ROOT / "full_scale")
+    best = max(expected[2 + 4 * h] for h in range(model.HYPOTHESES))
+    secondary = max(expected[66] & 0xFFFFFF, expected[67] & 0xFFFFFF)
+    for label, metric in (("best metric", best), ("secondary metric", secondary)):
+        if not (1 << 16) <= metric < (1 << 17):
+            failures.append(f"full_scale {label} {metric} does not set bit 16")
+        if metric < 0.8 * largest_metric:
+            failures.append(f"full_scale {label} {metric} is far below the bound {largest_metric:.0f}")
+    return failures
+
+
+def faulty_metric_range():
+    c = model.TWIDDLE_C.copy()
+    c[37] = 2 * c[37]
+    return check_metric_range((c, model.TWIDDLE_D))
+
+
 # CASES
 
 def check_cases(corrupt=None):
@@ -337,6 +370,7 @@ CHECKS = [
     ("slow loops against vectorized sums", check_slow_loops, faulty_slow_loops),
     ("tie rules", check_ties, faulty_ties),
     ("divider rules", check_divider, faulty_divider),
+    ("metric range", check_metric_range, faulty_metric_range),
     ("cases against a fresh computation", check_cases, faulty_cases),
     ("regeneration", check_regeneration, faulty_regeneration),
 ]

@@ -724,6 +724,7 @@ module consett_sync_tb;
     logic [31:0] status;
     longint deadline;
     longint search_cycles;
+    int latency_limit;
     bit sec_enabled;
     int taken_before;
 
@@ -757,8 +758,14 @@ module consett_sync_tb;
     if (records_presented != presented_at_start + 1)
       fail($sformatf("case %s: %0d records presented", case_name, records_presented - presented_at_start));
 
+    // SEARCH LENGTH
+    search_cycles = record_rise_cycle - capture_end_cycle;
+    latency_limit = case_segments[3:0] == 4'd1 ? ONE_SEGMENT_RECORD_LATENCY : RECORD_LATENCY;
+    if (!sec_enabled && search_cycles > search_estimate() + latency_limit)
+      fail($sformatf("case %s: record %0d cycles after the capture, over %0d window reads and %0d cycles",
+                     case_name, search_cycles, search_estimate(), latency_limit));
+
     if (options.figures) begin
-      search_cycles = record_rise_cycle - capture_end_cycle;
       $display("FIGURE search_cycles %0d", search_cycles);
       $display("FIGURE search_passes %0d", case_groups * case_passes);
       $display("cycles per pass %0.2f over %0d groups", real'(search_cycles) / real'(case_groups * case_passes), case_groups);
@@ -1021,7 +1028,7 @@ module consett_sync_tb;
   task automatic test_frequency();
     case_options_t options;
     logic [63:0] record;
-    $display("run frequency covers DR-1 (two-segment LTE-M, one-segment flag and rule) and DR-2 (hypothesis 0, segment 5), and half the twiddle table");
+    $display("run frequency covers DR-1 (two-segment LTE-M, one-segment flag, rule and search length) and DR-2 (hypothesis 0, segment 5), full-scale metrics, and half the twiddle table");
     options = default_options();
     options.by_command = 1'b1;
     run_case("ltem_two", options);
@@ -1050,6 +1057,14 @@ module consett_sync_tb;
     run_case("hyp0_cover", options);
     if (case_segments[3:0] < 6 || !case_segments[21])
       fail("hyp0_cover does not use a negated segment 5");
+
+    // Only this case sets metric bits 13 to 16, and no input can set a higher one
+    options = default_options();
+    options.sustained = 1'b1;
+    options.poll_cycles = 0;
+    run_case("full_scale", options);
+    if (expected[2 + 4 * 8] < 32'h0001_0000 || (expected[67] & 32'h00FF_FFFF) < 32'h0001_0000 || expected[0][14] !== 1'b1)
+      fail("full_scale does not expect metric bit 16 from the search and from sequence B");
 
     // TWIDDLE ENTRIES
     // The PHASE values of twiddle_b and of twiddle_a, which the bist run uses, reach all 256
@@ -1892,6 +1907,59 @@ module consett_sync_tb;
     run_case("small", options);
   endtask
 
+  // A write whose setup phase is sampled at the given pclk edge after a reset rises.
+  // The bridge must refuse it at once until it sees both sides out of reset, and
+  // take it from the edge by which it must see them.
+  task automatic access_after_release(bit core, int setup_edge);
+    logic [31:0] old;
+    logic [31:0] updated;
+    bit performed;
+    bit cut;
+    bit at_once;
+    int word;
+    int refused_until;
+    int accepted_from;
+    int answer_limit;
+    string which;
+    word = 248 + setup_edge;
+    old = reference_shadow[word];
+    updated = random_word();
+    which = core ? "rst_n" : "presetn";
+    refused_until = core ? RST_N_REFUSED_EDGES : PRESETN_REFUSED_EDGES;
+    accepted_from = core ? RST_N_ACCEPTED_EDGE : PRESETN_ACCEPTED_EDGE;
+
+    if (core)
+      rst_n = 1'b0;
+    else begin
+      presetn = 1'b0;
+      psel = 1'b0;
+      penable = 1'b0;
+    end
+    #(reset_length());
+    @(posedge pclk);
+    #(real'(random_range(5, 95)) / 100.0 * pclk_period);
+    if (core)
+      rst_n = 1'b1;
+    else
+      presetn = 1'b1;
+
+    // The master drives the setup phase after the next edge, so it is sampled at the one after
+    repeat (setup_edge - 2)
+      @(posedge pclk);
+    reference_write_outcome(word, updated, performed, cut);
+    // The APB slave itself is still in reset at the first edges after presetn, and answers
+    // a setup that it missed in the second access cycle
+    answer_limit = !core && setup_edge <= PRESETN_SYNC_EDGES ? 2 : 1;
+    at_once = apb_completed && apb_error && apb_access_cycles <= answer_limit;
+    if (setup_edge <= refused_until && !at_once)
+      fail($sformatf("write sampled at pclk edge %0d after %s rose was not refused within %0d access cycles (%0d cycles, error %0d)",
+                     setup_edge, which, answer_limit, apb_access_cycles, apb_error));
+    if (setup_edge >= accepted_from && !performed)
+      fail($sformatf("write sampled at pclk edge %0d after %s rose was refused", setup_edge, which));
+    wait_pclk(4);
+    check_reference_word(word, old, updated, performed, cut, $sformatf("write at pclk edge %0d after %s rose", setup_edge, which));
+  endtask
+
   // RUN: RESET IN EACH CYCLE OF AN ACCESS
   task automatic test_reset_sweep();
     logic [31:0] old;
@@ -1904,7 +1972,7 @@ module consett_sync_tb;
     bit core;
     int word;
     int marker_word;
-    $display("run reset_sweep covers DR-6 (a reset in every pclk cycle of an access, no ghost access after)");
+    $display("run reset_sweep covers DR-6 (a reset in every pclk cycle of an access, no ghost access after, an access in each pclk cycle after a reset)");
     for (int w = 200; w < 256; w++)
       set_reference_word(w, random_word());
     for (int kind = 0; kind < 4; kind++)
@@ -1945,6 +2013,11 @@ module consett_sync_tb;
           expect_register(reference_address(word), old, "word read during a reset");
         expect_register(ADDR_STATUS, 32'h0, "STATUS after a reset in an access");
       end
+
+    // ACCESS IN EACH CYCLE AFTER A RESET
+    for (int kind = 0; kind < 2; kind++)
+      for (int setup_edge = 2; setup_edge <= 6; setup_edge++)
+        access_after_release(kind == 0, setup_edge);
   endtask
 
   // MAIN

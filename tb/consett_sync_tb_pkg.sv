@@ -58,6 +58,17 @@ package consett_sync_tb_pkg;
   localparam int PREADY_LIMIT       = 16;
   localparam real PCLK_PERIOD_NS    = 20.833;
 
+  // PCLK EDGES AFTER A RESET RISES
+  localparam int PRESETN_SYNC_EDGES     = 2;
+  localparam int PRESETN_REFUSED_EDGES  = 4;
+  localparam int PRESETN_ACCEPTED_EDGE  = 5;
+  localparam int RST_N_REFUSED_EDGES    = 2;
+  localparam int RST_N_ACCEPTED_EDGE    = 4;
+
+  // RECORD LATENCY AFTER THE WINDOW READS
+  localparam int RECORD_LATENCY             = 64;
+  localparam int ONE_SEGMENT_RECORD_LATENCY = 46;
+
   // CASE FILES
   localparam int CONFIG_DEPTH   = 2048;
   localparam int STREAM_DEPTH   = 1 << 17;
