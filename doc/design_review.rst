@@ -77,3 +77,61 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The second capture starts at P - 4 and window offset 4 is the predicted position.
      - bench case ``sec_rate72`` (sequence at index 2), ``sec_b_far`` (index 7)
+
+Review of the stage C3 change after freeze
+------------------------------------------
+
+The change that registers stage C3's entry select and bypass flag from the C2 tag (specification, RTL freeze) was read against the specification by a reviewer who had no part in writing it, for the bypass, abort, clear and reset cases and for each value of F. The old and new peak trackers ran side by side in a throwaway module harness (Verilator) with a model of the table written from the specification's rules, for 200,000 random cycles at F = 1, 2 and 4 with directed cases and random mid-run resets; the harness caught two planted faults (the bypass forced off, and the bypass without its abort term) within 20,000 cycles. The old and new top levels also ran in lockstep under the project's bench, all twelve runs at F = 1, 2 and 4, comparing every output on every edge. No run showed a difference. Formal equivalence of the two RTL versions was not run in this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 10
+
+   * - id
+     - case
+     - read or run
+     - verdict
+   * - RV-1
+     - Back-to-back results for one hypothesis take the entry that stage C4 writes.
+     - The registered bypass term equals the old compare on C4's registers, since the C3 tag is the C2 tag one cycle later; about 27,500 bypass hits per 200,000-cycle run at F = 1.
+     - holds
+   * - RV-2
+     - Alternating hypotheses read their own entries.
+     - The one-hot select equals the old decode of the C3 tag; directed A-B-A and A-A-B runs and random runs over three hypotheses a lane.
+     - holds
+   * - RV-3
+     - The first result after a clear reads an empty entry.
+     - The clear still wins over the bypass for the held copy; 420 to 630 results a run sat in C3 in the clearing cycle.
+     - holds
+   * - RV-4
+     - An abort in the cycle before, the same cycle as, or the cycle after a result.
+     - The bypass keeps the abort term one cycle earlier, as the old ``c4_valid`` did; 2,500 to 3,800 aborts a run with a write in C4 and with a result in C3.
+     - holds
+   * - RV-5
+     - A clear with results in flight.
+     - Same priority order as before. The sequencer starts a primary search only after a capture, so no result is in flight at a clear in the bench (0 of 42 clears).
+     - holds
+   * - RV-6
+     - Reset values of the new registers.
+     - The bypass flag resets to 0, as the old compare did through ``c4_valid``; the select has no reset, like the tag it replaces, and reaches the write only with ``result_valid``.
+     - holds
+   * - RV-7
+     - F = 1, 2 and 4.
+     - Sixteen select bits for any F, and per-lane bypass terms; module and top-level runs at each F.
+     - holds
+   * - RV-8
+     - The combiner sums as a packed array.
+     - Equal width, so the loss of ``signed`` on the array changes no bit; results equal every cycle at the top level.
+     - holds
+   * - RV-9
+     - The pipeline table's C2 and C3 rows did not say where the entry select is decoded.
+     - Specification, pipeline.
+     - fixed in the specification
+   * - RV-10
+     - The RTL freeze subsection did not record the change.
+     - Specification, RTL freeze.
+     - fixed in the specification
+   * - RV-11
+     - Nothing said what the table holds after an abort (true before this change too).
+     - Specification, best hypothesis and corrections.
+     - fixed in the specification

@@ -112,7 +112,7 @@ The states are:
 
 The stream is never stalled while the block is out of reset: ``s_axis_tready`` is 1 and beats that are not part of a capture are counted while busy and otherwise dropped. The record stays on ``corr_data`` with ``corr_valid`` high until ``corr_ready`` is seen high.
 
-A write of 1 to ``COMMAND.ABORT`` returns the block to idle from any busy state without a record. A record already presented stays until it is accepted. A rise of ``bist_en`` aborts a busy block in the same way and sets ``BIST_ABORT``.
+A write of 1 to ``COMMAND.ABORT`` returns the block to idle from any busy state without a record. A record already presented stays until it is accepted. An abort drops every result still in combiner stages C1 to C3; a result already in C4 is written, and the peak table keeps it until the next search start empties the table. A rise of ``bist_en`` aborts a busy block in the same way and sets ``BIST_ABORT``.
 
 Configuration registers are held stable while the block is busy: writes to them are refused with ``pslverr`` and have no effect. The reference memory is written over APB before sleep. Its accesses are refused with ``pslverr`` while the block is busy or BIST is enabled.
 
@@ -163,9 +163,9 @@ Every stage below is one cycle of ``clk``.
    * - C1
      - the holding register shifts one offset a cycle towards word 0, and C1 multiplies word 0 by the twiddle into carry-save form
    * - C2
-     - the cover sign, the product add, rounding to 14 bits and the accumulation into the offset's 18-bit sum, as one three-input add
+     - the cover sign, the product add, rounding to 14 bits and the accumulation into the offset's 18-bit sum, as one three-input add, and in the peak tracker each lane's one-hot entry select and bypass flag registered from this stage's hypothesis
    * - C3
-     - after the last segment, the squares of the top 12 bits of each part in carry-save form, and the lane's table entry read into a held copy
+     - after the last segment, the squares of the top 12 bits of each part in carry-save form, and the lane's table entry read into a held copy through the registered select, or taken from the C4 update when the bypass flag is set
    * - C4
      - the 24-bit metric, and compare and replace of the best and second-best of the lane's hypothesis
 
@@ -230,7 +230,15 @@ The floorplan check measures 56.1% starting utilization and a core aspect ratio 
 RTL freeze
 ^^^^^^^^^^
 
-The RTL is frozen as of commit 145b9c9, the last change to ``rtl/``, and the outline above follows from it. A later RTL change needs a reason from a report, a review finding or a failing test, and is recorded with that reason.
+The RTL was first frozen at commit 145b9c9, and the outline above follows from its area. A later RTL change needs a reason from a report, a review finding or a failing test, and is recorded here with that reason.
+
+Two changes have been made since, both in commit 0895030. The first is for timing. The slack report of the full sign-off run (R06) missed setup at the slow corner by 0.619 ns, worst from the combiner's C3 tag (``u_combiner/c3_tag[21]``) to the peak tracker's held copy (``u_peak/held[0][59]``). After the corner ECO (R07) the same path, to ``u_peak/held[0][33]``, still missed by 0.386 ns. In stage C3 the tag's hypothesis went through the lane adder, was decoded against all 16 entries to select a 74-bit entry, and was compared with stage C4's hypothesis for the bypass, all in the cycle that ends at the held copy.
+
+The peak tracker now registers the one-hot entry select and the bypass flag in stage C2, from the C2 tag's hypothesis, so stage C3 is a registered one-hot AND-OR into the held copy. The bypass flag is set when the entry that stage C3 reads is the one that stage C4 writes in the same cycle. The clear, abort and bypass priorities are unchanged, the compare and replace in C4 is unchanged, and the combiner latency stays at 4 cycles. At F = 1 the change adds 13 flops (16 select bits and one bypass flag, less stage C4's 4-bit copy of the hypothesis). The outline is kept.
+
+The second makes the combiner lane's circulating sums a packed array. As an unpacked array, synthesis mapped them as a memory and merged its words under new register names, which left those registers without a partner in the sign-off comparison of the netlist with the RTL (R06). The function is unchanged.
+
+The RTL is frozen at commit 0895030.
 
 The five memories form two strips with their pin edges facing the logic between them.
 
