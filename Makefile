@@ -74,12 +74,13 @@ final-picture:
 		-rd picture=$(FLOW_REPORTS)/final.png -rd lefs="$(TECH_LEFS)"
 
 # ECO
-# Repair on the routed database from its parasitics extracted at each corner, then the flow's
-# final report and GDS, as the variant eco. It is redone only when the routed database or the
-# ECO's scripts change in content.
+# Repair on the routed database from its parasitics extracted at each corner, in up to two rounds,
+# each judged on a fresh extraction; then the flow's final report and GDS, as the variant eco. It
+# is redone only when the routed database or the ECO's scripts change in content.
 FLOW_ECO = $(FLOW_WORK)/results/ihp-sg13g2/consett_sync/eco
 FLOW_FINAL = $(FLOW_ECO)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+ECO_ROUNDS = 2
 
 .PHONY: eco
 eco:
@@ -92,24 +93,45 @@ eco:
 		rm -f $(FLOW_ECO)/source.sha1 $(FLOW_ECO)/6_*; \
 		cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO)/6_0_routed.odb; \
 		cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/6_0_routed.sdc; \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract; \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
+		input=6_0_routed; \
+		for round in $$(seq $(ECO_ROUNDS)); do \
+			ECO_INPUT=$$input $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+				RUN_LOG_NAME_STEM=6_0_extract_$$round; \
+			cat $(FLOW_ECO)/$${input}_timing.txt; \
+			if grep -q " met$$" $(FLOW_ECO)/$${input}_timing.txt; then break; fi; \
+			ECO_INPUT=$$input ECO_OUTPUT=6_0_eco_$$round $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+				RUN_LOG_NAME_STEM=6_0_eco_$$round; \
+			input=6_0_eco_$$round; \
+		done; \
+		cp $(FLOW_ECO)/$$input.odb $(FLOW_ECO)/6_1_fill.odb; \
+		cp $(FLOW_ECO)/6_0_routed.sdc $(FLOW_ECO)/6_1_fill.sdc; \
 		$(ECO_ORFS) do-6_report do-gds; \
 		mv $(FLOW_ECO)/source.new $(FLOW_ECO)/source.sha1; \
 	fi
 
 # Each Liberty view comes from a session with its corner alone, since with both loaded the
-# fast view takes the slow clock-to-output
+# fast view takes the slow clock-to-output. Each corner's parasitics are the final extraction
+# with sign-off's capacitance factor for that corner in the SPEF's unit line.
+VIEWS_CHECK = $(FLOW_WORK)/views_check
+VIEWS_DB = DESIGN_DB=$(FLOW_FINAL)/6_final.odb VIEWS=$(FLOW_VIEWS)
+
 views:
-	mkdir -p $(FLOW_VIEWS)
+	rm -rf $(FLOW_VIEWS) $(VIEWS_CHECK)
+	mkdir -p $(FLOW_VIEWS) $(VIEWS_CHECK)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(FLOW_FINAL)/6_final.spef > $(FLOW_VIEWS)/consett_sync_slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(FLOW_FINAL)/6_final.spef > $(FLOW_VIEWS)/consett_sync_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(FLOW_VIEWS)/consett_sync_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF$$' $(FLOW_VIEWS)/consett_sync_fast.spef
 	for corner in slow fast; do \
-		DESIGN_DB=$(FLOW_FINAL)/6_final.odb SPEF=$(FLOW_FINAL)/6_final.spef CORNER=$$corner \
-			SDC_FILE=$(CONSTRAINTS)/consett_sync_func.sdc VIEWS=$(FLOW_VIEWS) \
-			$(OPENROAD) scripts/write_views.tcl > $(FLOW_LOGS)/views_$$corner.log; \
+		$(VIEWS_DB) SPEF=$(FLOW_VIEWS)/consett_sync_$$corner.spef CORNER=$$corner MODE=func \
+			SDC_FILE=$(CONSTRAINTS)/consett_sync_func.sdc $(OPENROAD) scripts/write_views.tcl \
+			> $(FLOW_LOGS)/views_$$corner.log; \
 	done
+	$(VIEWS_DB) SPEF=$(FLOW_VIEWS)/consett_sync_slow.spef CORNER=slow MODE=shift \
+		SDC_FILE=$(CONSTRAINTS)/consett_sync_shift.sdc $(OPENROAD) scripts/write_views.tcl \
+		> $(FLOW_LOGS)/views_shift.log
 	cp $(FLOW_FINAL)/6_final.gds $(FLOW_VIEWS)/consett_sync.gds
 	cp $(FLOW_FINAL)/6_final.v $(FLOW_VIEWS)/consett_sync.v
-	cp $(FLOW_FINAL)/6_final.spef $(FLOW_VIEWS)/consett_sync.spef
 	ls -l $(FLOW_VIEWS)
 
 # Placed design held to its constraints, floorplan and logs
@@ -163,6 +185,9 @@ ROUTED_DB = DESIGN_DB=$(FLOW_FINAL)/6_final.odb SPEF=$(FLOW_FINAL)/6_final.spef
 FLOORPLAN_CHECK = FLOW_SETTINGS=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
 CLOCK_TREE = $(ROUTED_DB) $(OPENROAD) scripts/report_clock_tree.tcl
 CLOCK_SLEW = $(ROUTED_DB) $(OPENROAD) scripts/report_clock_slew.tcl
+# Sign-off's exported layout and its parasitics of the slow corner, as its slack check reads them
+SIGNOFF_SLOW = DESIGN_DB=build/signoff/consett_sync/layout/final.odb \
+	SPEF=build/signoff/consett_sync/parasitics/slow_1p08V_125C.spef
 
 # $(call own_check,NAME,COMMAND,SUMMARY) passes on a zero status with no FAIL line, and prints
 # the report's lines that match SUMMARY
@@ -196,9 +221,25 @@ own-checks:
 	@$(call own_check,clock_tree_slow,CORNER=slow $(CLOCK_TREE),^utilization|^slow|^(PASS|FAIL))
 	@$(call own_check,clock_tree_fast,CORNER=fast $(CLOCK_TREE),^fast|^(PASS|FAIL))
 
-# Routed stage slack and combiner latency
-	@$(call own_check,stage_slack,$(ROUTED_DB) $(OPENROAD) scripts/report_stage_slack.tcl)
+# Routed stage slack, cloned registers and combiner latency
+	@$(call own_check,stage_slack,$(SIGNOFF_SLOW) $(OPENROAD) scripts/report_stage_slack.tcl,^(NOTE|PASS|FAIL))
+	@$(call own_check,cloned_registers,CLONED_REGISTERS=$(FLOW_REPORTS)/cloned_registers.txt $(SIGNOFF_SLOW) \
+		$(OPENROAD) scripts/report_cloned_registers.tcl,registers cloned|^(PASS|FAIL))
 	@$(call own_check,combiner_latency,WORK=$(OWN_WORK)/combiner_latency scripts/check_combiner_latency.sh)
+
+# Hand-off views read back: the abstract with the kit's technology LEF, and each timing model
+# around the block, held to the block's own port timing at its corner
+	@mkdir -p $(VIEWS_CHECK)
+	@$(call own_check,views_abstract,CHECK=abstract VIEWS=$(FLOW_VIEWS) WORK=$(VIEWS_CHECK) \
+		$(OPENROAD) scripts/check_views.tcl)
+	@$(call own_check,views_model_slow,$(VIEWS_DB) SPEF=$(FLOW_VIEWS)/consett_sync_slow.spef CORNER=slow \
+		CHECK=block WORK=$(VIEWS_CHECK) $(OPENROAD) scripts/check_views.tcl > $(VIEWS_CHECK)/block_slow.log \
+		&& CHECK=model CORNER=slow LIBERTY=$(FLOW_VIEWS)/consett_sync_slow.lib VIEWS=$(FLOW_VIEWS) \
+		WORK=$(VIEWS_CHECK) $(OPENROAD) scripts/check_views.tcl)
+	@$(call own_check,views_model_fast,$(VIEWS_DB) SPEF=$(FLOW_VIEWS)/consett_sync_fast.spef CORNER=fast \
+		CHECK=block WORK=$(VIEWS_CHECK) $(OPENROAD) scripts/check_views.tcl > $(VIEWS_CHECK)/block_fast.log \
+		&& CHECK=model CORNER=fast LIBERTY=$(FLOW_VIEWS)/consett_sync_fast.lib VIEWS=$(FLOW_VIEWS) \
+		WORK=$(VIEWS_CHECK) $(OPENROAD) scripts/check_views.tcl)
 
 # TopMetal2
 	@$(call own_check,topmetal2,python3 scripts/check_topmetal2.py $(FLOW_FINAL)/6_final.gds,^TM2|^(PASS|FAIL))
@@ -261,12 +302,25 @@ own-checks-bad:
 
 # A stage held to 5% of the period unused, a stage of no register, six extra combiner stages
 	@$(call own_bad_case,stage_slack_strict,EXTRA_STAGES=tests/cases/own/stage_slack_strict.tcl \
-		$(ROUTED_DB) $(OPENROAD) scripts/report_stage_slack.tcl,^FAIL stage C2 at 5% leaves)
+		$(SIGNOFF_SLOW) $(OPENROAD) scripts/report_stage_slack.tcl,^FAIL stage C2 at 5% leaves)
 	@$(call own_bad_case,stage_slack_unmatched,EXTRA_STAGES=tests/cases/own/stage_slack_unmatched.tcl \
-		$(ROUTED_DB) $(OPENROAD) scripts/report_stage_slack.tcl,^FAIL stage no such stage: pattern .* matches no register)
+		$(SIGNOFF_SLOW) $(OPENROAD) scripts/report_stage_slack.tcl,^FAIL stage no such stage: pattern .* matches no register)
 	@$(call own_bad_case,combiner_latency,WORK=$(OWN_BAD_WORK)/combiner_latency \
 		scripts/check_combiner_latency.sh tests/cases/own/combiner_six_stages_late.patch, \
 		^FAIL combiner latency [0-9]+ cycles. over the limit of 9)
+
+# An abstract with irq on the west edge and a TopMetal2 blockage
+	@$(call own_bad_case,views_abstract,python3 tests/cases/own/abstract_wrong_edge.py $(FLOW_VIEWS) \
+		$(OWN_BAD_WORK)/views_abstract && CHECK=abstract VIEWS=$(OWN_BAD_WORK)/views_abstract \
+		WORK=$(OWN_BAD_WORK)/views_abstract $(OPENROAD) scripts/check_views.tcl,^FAIL pin irq is on the west edge)
+
+# The fast timing model offered as the slow one, held to the block's slow port timing that
+# make views left
+	@$(call own_bad_case,views_model_corner,mkdir -p $(OWN_BAD_WORK)/views_model_corner \
+		&& cp $(VIEWS_CHECK)/block_slow.txt $(OWN_BAD_WORK)/views_model_corner \
+		&& CHECK=model CORNER=slow LIBERTY=$(FLOW_VIEWS)/consett_sync_fast.lib VIEWS=$(FLOW_VIEWS) \
+		WORK=$(OWN_BAD_WORK)/views_model_corner $(OPENROAD) scripts/check_views.tcl, \
+		^FAIL port [^ ]+ (setup|hold) slack [-0-9.]+ ns in the model)
 
 # Two wide TopMetal2 lines 4 um apart
 	@$(call own_bad_case,topmetal2,python3 tests/cases/own/topmetal2_lines.py $(OWN_BAD_WORK)/topmetal2_close.gds 4.0 \

@@ -1,41 +1,192 @@
 Integration notes
 =================
 
-Consett-SYNC is delivered as one hard macro, ``consett_sync``, with its GDS, LEF, final netlist, constraints, and timing models at the slow and fast corners. These notes are for the chip's top level and for firmware.
+Consett-SYNC is delivered as one hard macro, ``consett_sync``, with its GDS, LEF, final netlist, constraints for each mode, parasitics and timing models at the slow and fast corners. These notes are for the chip's top level and for firmware.
+
+Every measured figure below names the run it comes from. The figures are from R06, the frozen RTL routed with its ECO, which is not signed off: the block misses setup by 0.619 ns inside the correlator and peak tracker at the slow corner (R06, FIGURE), while every path to and from its ports passes. Each figure marked FIGURE is renewed from the final run.
 
 Views
 -----
+
+``make views`` writes every view from the final database and reads each one back.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - made by
-   * - GDS, LEF
-     - ``make final views``
-   * - netlist, SPEF, SDC
-     - ``make views``
-   * - Liberty at ``slow_1p08V_125C`` and ``fast_1p32V_m40C``
-     - ``make views``, each corner in a session of its own
+     - file
+     - source
+   * - layout
+     - ``consett_sync.gds``
+     - the ECO's final GDS
+   * - abstract
+     - ``consett_sync.lef``
+     - ``write_abstract_lef`` on the final database
+   * - netlist
+     - ``consett_sync.v``
+     - the ECO's final netlist
+   * - parasitics
+     - ``consett_sync_slow.spef``, ``consett_sync_fast.spef``
+     - the flow's final extraction, with sign-off's capacitance factor of each corner
+   * - constraints
+     - ``consett_sync_func.sdc``, ``consett_sync_shift.sdc``
+     - each mode's constraints as timed at the slow corner, written back by ``write_sdc``
+   * - timing models
+     - ``consett_sync_slow.lib``, ``consett_sync_fast.lib``
+     - ``write_timing_model``, each corner in a session of its own
 
-The timing views are written from a session with one corner loaded, because with both corners loaded the fast view takes the slow clock-to-output and would hide hold misses at the top. They are written from constraints without a driving cell on the clock port.
+The kit's extraction rules are nominal only. Sign-off takes 1.12 times the extracted capacitance at the slow corner and 0.88 times at the fast one, and the two SPEF files carry the same factor in their ``*C_UNIT`` line. Their values equal sign-off's own parasitics net for net (compared on R06). Only the form of a few clock net names differs, since sign-off writes them without the escape that the netlist uses.
 
-Clocks and resets
------------------
+The constraints are written back from a timing session, so that each port delay names the register whose clock arrival is nearest the mean (``-reference_pin``). They stand alone and need no script of the flow.
 
-- ``clk`` enters on the west edge and ``pclk`` on the north edge. The two are asynchronous and the block has its own synchronizers for every crossing, so the top level needs no timing relation between them.
-- Both resets may be asserted asynchronously. Each must stay low for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns), in either order and alone.
-- In scan shift both clock ports run at 25 MHz and ``scan_en`` and ``test_mode`` are 1. ``test_mode`` bypasses the reset synchronizers so that the tester controls every reset.
+Each timing model comes from a session with one corner loaded, because with both corners loaded the fast model takes the slow clock-to-output and would hide hold misses at the top.
 
-Port timing
------------
+Pins
+----
 
-The port budgets of the interface description count from the mean clock arrival at the block's registers. The timing models carry the block's own clock insertion, so the top level balances its clock tree against the latency the Liberty gives for ``clk`` and ``pclk``.
+The die is 1,587.84 x 1,134.00 um, with its origin at the lower-left corner. Every signal pin is a 0.20 x 0.72 um shape on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count
+     - span along the edge (um)
+   * - west
+     - Metal3
+     - ``clk``, ``rst_n``, stream, ``wake``
+     - 13
+     - y 123.90 to 967.26
+   * - east
+     - Metal3
+     - record, ``corr_ready``, ``irq``
+     - 67
+     - y 726.18 to 908.46
+   * - north
+     - Metal2
+     - ``pclk``, ``presetn``, APB
+     - 85
+     - x 121.44 to 1,585.44
+   * - south
+     - Metal2
+     - scan, ``test_mode``, BIST
+     - 122
+     - x 21.60 to 1,438.56
+
+The clock and reset pins are ``clk`` at y 963.90 and ``rst_n`` at y 967.26 on the west edge, and ``pclk`` at x 1,009.44 and ``presetn`` at x 1,012.32 on the north edge (R06, FIGURE). The order along each edge is the pin placer's, and buses are not kept in bit order. The LEF gives each pin's place, and the views check lists the pins of each edge in order along it. The north and south pins lie between the memories, so no pin faces a memory's long side.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps running north to south over the whole core. The block draws nothing on TopMetal2, which stays free for the chip's grid. The chip should cross the straps with its TopMetal2 grid and drop vias at each crossing. The block's static drop limit of 3% per rail is measured with feed points at those crossings, and the chip's own drop adds to it, so the chip's budget to the block's pins is its share of the total.
+The supply pins are TopMetal1 straps, 3 um wide, running north to south over the whole height: 20 ``VDD`` straps from x 76.46 um and 21 ``VSS`` straps from x 38.66 um, each net at a pitch of 75.6 um. The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole block and has no shape on TopMetal2, which belongs to the chip.
+
+The chip feeds the block with TopMetal2 straps running east to west across the TopMetal1 straps, with TopVia2 at each crossing of a strap of the same net. At the workload of the bench the block draws 92.4 mW at the typical corner, about 77 mA on each rail (R06, FIGURE). 18.1 mW of it is the memories' power from their Liberty views, so the total is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - static drop
+     - share of a 3% (36 mV) budget
+   * - ``VDD``
+     - 1.55 mV, 0.13% (R06, FIGURE)
+     - 4.3%
+   * - ``VSS``
+     - 1.28 mV, 0.11% (R06, FIGURE)
+     - 3.6%
+
+Sign-off measured these drops with an ideal supply along the whole length of each TopMetal1 pin. The drop along a TopMetal1 strap between two chip crossings comes on top. With the current shared evenly over the straps (3.9 mA each) and 7 mΩ/um of strap, it is at most 3.8 mV (0.32%) with crossings at the north and south ends alone, and below 0.25 mV with crossings no more than 280 um apart (an estimate from the figures above, not a run). The drops of the block and the chip add, so we take 0.5% (6 mV) of each rail's 3% for the block, and the chip's grid has 2.5% (30 mV) up to the crossings.
+
+TopMetal2 over the block
+------------------------
+
+The chip may run TopMetal2 anywhere over the block, since the block has no TopMetal2 shape and needs no keep-out on that layer. The project's own TopMetal2 check finds no shape in the block's GDS. The kit's rule TM2.bR still binds the chip's straps over the block: two TopMetal2 lines must be at least 5 um apart where one of them is wider than 5 um and they run side by side for more than 50 um. This holds for power straps and rings too, so straps that run over the block next to a ring or to each other keep 5 um.
+
+Clocks and crossings
+--------------------
+
+- ``clk`` (138.24 MHz, 7.233 ns) enters on the west edge and ``pclk`` (48 MHz, 20.833 ns) on the north edge. They are asynchronous, and the block synchronizes every crossing itself, so the chip needs no timing relation between them.
+- Every APB access crosses into ``clk`` as one request on a toggle synchronizer, with its address, direction and data held in ``pclk`` registers, and the answer returns the same way and ends the APB wait state. The block bounds the held registers' paths to 7.0 ns inside itself.
+- The bridge answers at once with ``pslverr`` until both sides are out of reset and the handshake is idle.
+
+The port budgets of the interface description count from the mean clock arrival at the block's registers. At R06 that is 2.151 ns for ``clk`` and 0.724 ns for ``pclk`` at the slow corner, and 0.941 ns and 0.310 ns at the fast corner (FIGURE). The chip balances its clock tree against the clock-tree path that each model gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - ``clk`` earliest and latest (ns)
+     - ``pclk`` earliest and latest (ns)
+   * - slow
+     - 1.427, 2.355 (R06, FIGURE)
+     - 0.714, 0.736 (R06, FIGURE)
+   * - fast
+     - 0.612, 1.023 (R06, FIGURE)
+     - 0.304, 0.316 (R06, FIGURE)
+
+The earliest ``clk`` arrival is at the memories, which hang on a branch above the leaf level. Note that the clock-tree paths and every arc of the models include an ``sg13g2_buf_4`` driving the clock pin, as the block's constraints state (0.20 ns on ``clk`` at the slow corner on R06, FIGURE). A chip that times its own driver into the clock pin counts that delay twice.
+
+Resets
+------
+
+Both resets are active low and may be asserted asynchronously, in either order and alone. Each is released through a reset synchronizer in its own clock. Each must stay low for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns). The longest case is ``rst_n`` during an APB access, which needs about 170 ns to withdraw the request on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``rst_n``
+     - Resets every ``clk`` register: configuration, status, peak table, record and sequencer. ``s_axis_tready``, ``corr_valid`` and ``irq`` are 0 during the reset, and ``s_axis_tready`` rises within three ``clk`` cycles after it. The memories keep their contents. An APB access in flight ends normally if the core has already performed it, and otherwise with ``pslverr`` and no effect.
+   * - ``presetn``
+     - Resets the APB slave and the core's end of the handshake. The configuration, a search in progress and a waiting record are kept. A write in flight is performed whole or not at all, and no access is repeated after the release.
+
+An APB access in the first cycles after either reset ends is refused with ``pslverr`` until the bridge sees both sides out of reset (about four ``pclk`` cycles). ``test_mode`` bypasses the reset synchronizers, so that the tester controls every reset from the ports.
+
+Scan
+----
+
+The block is full scan in four chains of 1,497, 1,497, 1,497 and 1,496 flops (R06, FIGURE), from ``scan_in[i]`` to ``scan_out[i]``. Chain 2 starts with the 89 ``pclk`` flops and passes to the ``clk`` flops through the lockup latch ``u_scan_lockup``. The memories are not on the chains.
+
+For shifting, ``scan_en`` and ``test_mode`` are 1 and both clock ports run at 25 MHz (40 ns). ``scan_in`` and ``scan_out`` have 10 ns input and output budgets from the mean ``clk`` arrival, and the functional ports keep their own budgets. ``consett_sync_shift.sdc`` is the shift mode's view. On R06 shift had +0.747 ns of setup at the slow corner and +0.031 ns of hold at the fast corner (FIGURE). In functional use ``scan_en`` and ``test_mode`` are tied to 0.
+
+BIST port
+---------
+
+The five memories are tested through the BIST port on the south edge, in the ``clk`` domain, with 3.6 ns input and output budgets. ``bist_en`` is registered twice before it switches the memories to their BIST pins, and requests take effect from the fourth cycle after it rises. ``bist_men`` selects the memories (bits 0 to 3 the window banks, bit 4 the reference store), a write goes to every selected memory, and a read returns the OR of the selected memories' data on ``bist_dout`` three cycles after the request. The port is registered on both sides, so no memory pin is a port. A rise of ``bist_en`` aborts a search and sets ``BIST_ABORT``. While ``scan_en`` is 1 every memory enable is held low.
+
+Timing models
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - cells
+     - memories
+     - parasitics
+   * - ``consett_sync_slow``
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 1.12 times the extracted capacitance
+   * - ``consett_sync_fast``
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - 0.88 times the extracted capacitance
+
+Each model has setup and hold checks from every data input that reaches a register to its clock, which leaves out the unread ``paddr[1:0]``, and a clock-to-output table over load for every output. ``rst_n`` and ``presetn`` carry a setup check alone, against their own clock, for the release at the registers that they reach.
+
+The models are nominal. The model writer of OpenSTA sets the 5% on-chip variation aside while it measures, so the chip applies its own derates. Note that a derate does not reach a check, so an input's setup and hold read up to 0.214 ns better in the slow model than in the block with its 5% variation, and up to 0.086 ns better in the fast model (R06, FIGURE). The block's own sign-off holds every port budget with the variation. Each output has one clock-to-output table, the latest. Without variation the earliest was within 0.005 ns of it on R06 (FIGURE).
+
+``make views`` holds each model to the block. The abstract is read with the kit's technology LEF, and its pins, edges and layers are checked. Each model is then read in OpenSTA around a netlist that instantiates the block, with a zero delay on every data port from its clock at the port. Every data port's setup and hold slack there must lie within 0.010 ns of the same port's slack on the final database with that corner's parasitics. The clocks, resets, scan ports and static test controls are left out of this comparison. The model's checks are single values that the timer takes from the same database and parasitics, so they agree to the Liberty file's rounding. Its clock-to-output tables, though, hold seven loads from 1 to 300 fF, and a load between two of them is interpolated linearly, while the output driver's delay is not linear in its load. At the interface's 10 and 20 fF this gave up to 0.006 ns at the slow corner and 0.005 ns at the fast one on R06 (FIGURE). The bound of 0.010 ns covers that and is 0.14% of the core period. The fast model offered as the slow one breaks it at 400 checks, by up to 2.63 ns (R06), and ``make own-checks-bad`` keeps that case.
+
+Some figures rest on abstracts and are estimates:
+
+- The memories are abstracts, with timing from the kit's Liberty views. The kit has them at the slow, typical and fast corners, so no figure rests on a typical-only view, but the fast view is at -55 C against the cells' -40 C.
+- The memories' read-data pins drive more than their Liberty limit of 64 fF (91.2 fF at the slow corner on R06, FIGURE), so the read path's timing comes from extrapolated tables.
+- The memories' power, and with it part of the supply current and drop above, comes from their Liberty views.
 
 Firmware
 --------

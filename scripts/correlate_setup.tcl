@@ -78,7 +78,8 @@ switch $::env(VIEW) {
 # TABLE
 set report [open $::env(OUT) w]
 puts $report "Setup slack at the slow corner, func mode, on [file tail $::env(DESIGN_DB)]: sign-off against the flow ($::env(VIEW))"
-puts $report [format "%-56s %9s %9s %9s" endpoint "signoff" "flow" "flow-so"]
+puts $report "skew: the launching clock's arrival less the capturing clock's on the flow's worst path"
+puts $report [format "%-56s %9s %9s %9s %9s" endpoint "signoff" "flow" "flow-so" "skew"]
 set differences {}
 foreach entry $endpoints {
   lassign $entry name signoff
@@ -89,7 +90,9 @@ foreach entry $endpoints {
   set slack [get_property $pin slack_max]
   set difference [expr {$slack - $signoff}]
   lappend differences $difference
-  puts $report [format "%-56s %9.3f %9.3f %9.3f" $name $signoff $slack $difference]
+  set path_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  set skew [expr {1e9 * [$path_end clk_skew]}]
+  puts $report [format "%-56s %9.3f %9.3f %9.3f %9.3f" $name $signoff $slack $difference $skew]
 }
 set mean [expr {[tcl::mathop::+ {*}$differences] / double($count)}]
 set largest [tcl::mathfunc::max {*}[lmap value $differences {expr {abs($value)}}]]
