@@ -227,6 +227,9 @@ own-checks:
 		$(OPENROAD) scripts/report_cloned_registers.tcl,registers cloned|^(PASS|FAIL))
 	@$(call own_check,combiner_latency,WORK=$(OWN_WORK)/combiner_latency scripts/check_combiner_latency.sh)
 
+# The stage C3 change after freeze against the first freeze's combiner and peak tracker
+	@$(call own_check,peak_equivalence,WORK=$(OWN_WORK)/peak_equivalence scripts/check_peak_equivalence.sh)
+
 # Hand-off views read back: the abstract with the kit's technology LEF, and each timing model
 # around the block, held to the block's own port timing at its corner
 	@mkdir -p $(VIEWS_CHECK)
@@ -308,6 +311,10 @@ own-checks-bad:
 	@$(call own_bad_case,combiner_latency,WORK=$(OWN_BAD_WORK)/combiner_latency \
 		scripts/check_combiner_latency.sh tests/cases/own/combiner_six_stages_late.patch, \
 		^FAIL combiner latency [0-9]+ cycles. over the limit of 9)
+
+# The bypass flag without its kind term
+	@$(call own_bad_case,peak_equivalence,WORK=$(OWN_BAD_WORK)/peak_equivalence \
+		scripts/check_peak_equivalence.sh tests/cases/own/bypass_without_kind.patch,^FAIL peak_)
 
 # An abstract with irq on the west edge and a TopMetal2 blockage
 	@$(call own_bad_case,views_abstract,python3 tests/cases/own/abstract_wrong_edge.py $(FLOW_VIEWS) \

@@ -234,7 +234,7 @@ The RTL was first frozen at commit 145b9c9, and the outline above follows from i
 
 Two changes have been made since, both in commit 0895030. The first is for timing. The slack report of the full sign-off run (R06) missed setup at the slow corner by 0.619 ns, worst from the combiner's C3 tag (``u_combiner/c3_tag[21]``) to the peak tracker's held copy (``u_peak/held[0][59]``). After the corner ECO (R07) the same path, to ``u_peak/held[0][33]``, still missed by 0.386 ns. In stage C3 the tag's hypothesis went through the lane adder, was decoded against all 16 entries to select a 74-bit entry, and was compared with stage C4's hypothesis for the bypass, all in the cycle that ends at the held copy.
 
-The peak tracker now registers the one-hot entry select and the bypass flag in stage C2, from the C2 tag's hypothesis, so stage C3 is a registered one-hot AND-OR into the held copy. The bypass flag is set when the entry that stage C3 reads is the one that stage C4 writes in the same cycle. The clear, abort and bypass priorities are unchanged, the compare and replace in C4 is unchanged, and the combiner latency stays at 4 cycles. At F = 1 the change adds 13 flops (16 select bits and one bypass flag, less stage C4's 4-bit copy of the hypothesis). The outline is kept.
+The peak tracker now registers the one-hot entry select and the bypass flag in stage C2, from the C2 tag's hypothesis, so stage C3 is a registered one-hot AND-OR into the held copy. The bypass flag is set when the entry that stage C3 reads is the one that stage C4 writes in the same cycle. The clear, abort and bypass priorities are unchanged, the compare and replace in C4 is unchanged, and the combiner latency stays at 4 cycles. At F = 1 the change adds 13 flops (16 select bits and one bypass flag, less stage C4's 4-bit copy of the hypothesis). The outline is kept. A proof holds the new combiner to the first freeze's at every register and output (Yosys induction, F = 1 and 2), and the new peak tracker behind it to the first freeze's at every output, table entry and clock gate (k-induction of depth 4, F = 1 and 2); the proof fails on a bypass flag without its kind term. The memories and the rest of the top are not in the proof.
 
 The second makes the combiner lane's circulating sums a packed array. As an unpacked array, synthesis mapped them as a memory and merged its words under new register names, which left those registers without a partner in the sign-off comparison of the netlist with the RTL (R06). The function is unchanged.
 
