@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+load_design $::env(ECO_INPUT).odb 6_0_routed.sdc
 
 # ROUTED TIMING
 # The flow's SDC is read again on the built tree, as after the clock tree, and each corner takes
@@ -9,7 +9,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 proc read_routed_parasitics {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT)_$corner.spef
   }
 }
 read_routed_parasitics
@@ -64,9 +64,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_routed_parasitics
 
-# The memory antenna diodes join their nets after the flow's last electrical repair, so the
-# memories' data-in nets break the slew and fanout limits and their read-data outputs the
-# capacitance limit. Electrical repair comes first.
+# Electrical repair comes first, with margins for the repaired nets' estimates
 if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
   utl::warn FLW 956 "Electrical repair stopped ($message)."
 }
@@ -74,7 +72,7 @@ if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
 # Buffer removal under incremental global routing broke its edge usage count (GRT-0228), and
 # rebuffering stopped on a net whose stored guides missed a pin (RSZ-0074), both in trials on an
 # earlier routed database. Removal stays off, and a stopped repair runs again without buffering.
-set repair_args {-setup -hold -setup_margin 0.02 -hold_margin 0.02 -skip_buffer_removal -verbose}
+set repair_args {-setup -hold -setup_margin 0.05 -hold_margin 0.02 -skip_buffer_removal -verbose}
 if {[catch {repair_timing {*}$repair_args} message]} {
   utl::warn FLW 955 "Repair stopped ($message); repairing again without buffering."
   repair_timing {*}$repair_args -skip_buffering
@@ -158,6 +156,5 @@ global_connect
 check_placement -verbose
 
 # RESULT
-# The final report extracts the new layout and times it
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The next round, or the final report, extracts the new layout and times it
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

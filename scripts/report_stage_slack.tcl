@@ -12,8 +12,9 @@ set stages {
   K2 {u_correlator/g_lane*.u_lane/sum_re* u_correlator/g_lane*.u_lane/sum_im*}
   "holding register" {u_correlator/sums*}
   C1 {u_combiner/g_lane*.u_lane/product_re* u_combiner/g_lane*.u_lane/product_im*}
-  C2 {u_combiner/g_lane*.u_lane/circulate_re* u_combiner/g_lane*.u_lane/circulate_im*}
-  C3 {u_peak/metric_sum* u_peak/metric_carry* u_peak/held*}
+  C2 {u_combiner/g_lane*.u_lane/circulate_re* u_combiner/g_lane*.u_lane/circulate_im*
+      u_peak/entry_select* u_peak/bypass*}
+  C3 {u_peak/metric_sum* u_peak/metric_carry* u_peak/held* u_peak/c4_write*}
   C4 {u_peak/g_entry*.best* u_peak/g_entry*.second* u_peak/sec_a_* u_peak/sec_b_*}
 }
 set limits {}
