@@ -13,6 +13,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
 
 
 # MEMORY ANTENNAS
