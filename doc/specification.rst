@@ -204,6 +204,11 @@ Structure
 
 Memories sit behind ``cs_sram_256x32``, which ties ``A_DLY`` to 1 and brings out the BIST pins. Clock gates sit behind ``cs_clock_gate``, synchronizers behind ``cs_sync`` (two flops) and ``cs_reset_sync``.
 
+Planned size
+^^^^^^^^^^^^
+
+The statement of work estimates about 31,000 placed cells. At F = 1, the smallest value of the sizing parameter, the block placed 48,272 cells in run R06: 36,525 logic cells, 5,988 flops and 5,759 buffers, beside the five memories. That is the planned size of this specification. The flops are on the estimate. The logic is larger because synthesis maps for delay at this period, every flop is a scan flop with a reset pin (tied off where the RTL has no reset), and the repairs after placement and after the clock tree add buffers. The specification's ceiling of 62,000 cells, twice the estimate, stands, since synthesis settings alone move the count by about half. The design is neither padded nor cut to meet the estimate.
+
 Floorplan
 ---------
 
