@@ -64,6 +64,14 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_routed_parasitics
 
+# The memory read-data buffers were kept from sizing and removal until routing; here electrical
+# repair may size them and buffer their loads like any other net
+foreach inst [$block getInsts] {
+  if {[string match *_read_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Electrical repair comes first, with margins for the repaired nets' estimates
 if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
   utl::warn FLW 956 "Electrical repair stopped ($message)."
