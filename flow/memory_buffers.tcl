@@ -16,6 +16,7 @@ foreach row [$block getRows] {
 }
 
 set buffers 0
+set placed {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -50,9 +51,14 @@ foreach inst [$block getInsts] {
     $buffer setOrient [dict get $row_orient $y]
     $buffer setLocation $x $y
     $buffer setPlacementStatus FIRM
-    $buffer setDoNotTouch 1
+    lappend placed $buffer
     incr buffers
   }
 }
+
+# Supplies join before the buffers are held, since global_connect leaves a held cell alone
 global_connect
+foreach buffer $placed {
+  $buffer setDoNotTouch 1
+}
 utl::info FLW 950 "$buffers memory read-data buffers placed at their pins."
