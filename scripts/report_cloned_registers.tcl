@@ -85,8 +85,10 @@ set report {}
 dict for {name entry} $clones {
   lassign $entry loads copies before after
   set names [list $name]
+  # A copy carries its suffix ahead of the cell type that synthesis appended
+  regexp {^(.*?)(\$_[A-Z0-9_]+_)?$} $name -> register cell_type
   for {set k 1} {$k < $copies} {incr k} {
-    lappend names ${name}_clone_$k
+    lappend names ${register}_clone_$k$cell_type
   }
   set routed ""
   foreach instance $names {

@@ -4,7 +4,9 @@ set period 7.233
 set unused_limit 0.35
 
 # STAGES
-# Each stage of the correlator and combiner pipelines is named by the registers that end it
+# Each stage of the correlator and combiner pipelines is named by the registers that end it.
+# Synthesis names the last word of the circulating sums after the lane's output, total_re and
+# total_im.
 set stages {
   "read path" {u_correlator/next_block* u_correlator/taps* u_correlator/current_pairs*}
   K1 {u_correlator/g_lane*.u_lane/partial_re* u_correlator/g_lane*.u_lane/partial_im*
@@ -13,6 +15,7 @@ set stages {
   "holding register" {u_correlator/sums*}
   C1 {u_combiner/g_lane*.u_lane/product_re* u_combiner/g_lane*.u_lane/product_im*}
   C2 {u_combiner/g_lane*.u_lane/circulate_re* u_combiner/g_lane*.u_lane/circulate_im*
+      u_combiner/g_lane*.u_lane/total_re* u_combiner/g_lane*.u_lane/total_im*
       u_peak/entry_select* u_peak/bypass*}
   C3 {u_peak/metric_sum* u_peak/metric_carry* u_peak/held* u_peak/c4_write*}
   C4 {u_peak/g_entry*.best* u_peak/g_entry*.second* u_peak/sec_a_* u_peak/sec_b_*}
@@ -95,6 +98,16 @@ proc worst_path {pins} {
     [get_full_name [get_property $path_end endpoint]]]
 }
 
+# The breakdown needs the slack alone: reading a path's points for the tap registers stopped
+# OpenSTA (a vector index out of range) on R08's layout
+proc worst_slack {pins} {
+  set path_ends [find_timing_paths -to $pins -path_delay max -group_path_count 1 -sort_by_slack]
+  if {[llength $path_ends] == 0} {
+    return {}
+  }
+  return [get_property [lindex $path_ends 0] slack]
+}
+
 set failures {}
 set misses {}
 puts "\nSlack by pipeline stage, func mode, slow corner, period $period ns"
@@ -139,7 +152,11 @@ dict for {stage patterns} $stages {
       puts [format "    %-56s %5d" $pattern 0]
       continue
     }
-    lassign [worst_path $pins] slack
+    set slack [worst_slack $pins]
+    if {$slack eq {}} {
+      puts [format "    %-56s %5d %10s" $pattern [llength $pins] "no path"]
+      continue
+    }
     puts [format "    %-56s %5d %10.3f" $pattern [llength $pins] $slack]
   }
 }
