@@ -77,12 +77,12 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
      - 865,340
      - r07_eco_corners
    * - R08
-     - 0895030 (after freeze), flow 27b88ad, ECO b46d87a, sign-off @COMMIT@
-     - GDS, routed ECO (one round), views and the full signoff run (@VERDICT@)
+     - 0895030 (after freeze), flow 27b88ad, ECO b46d87a, sign-off c9ffc96
+     - GDS, routed ECO (one round), views and the full signoff run (SIGNOFF OPEN, rtl)
      - +0.091 (signoff)
      - 0.00 (signoff)
-     - @HOLD@ (signoff)
+     - +0.021 (signoff)
      - 0
-     - @DRC@
+     - 0 (signoff drc)
      - 869,085
      - r08_closure
