@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Review of the stage C3 change after freeze
 ------------------------------------------
 
-The change that registers stage C3's entry select and bypass flag from the C2 tag (specification, RTL freeze) was read against the specification by a reviewer who had no part in writing it, for the bypass, abort, clear and reset cases and for each value of F. The old and new peak trackers ran side by side in a throwaway module harness (Verilator) with a model of the table written from the specification's rules, for 200,000 random cycles at F = 1, 2 and 4 with directed cases and random mid-run resets; the harness caught two planted faults (the bypass forced off, and the bypass without its abort term) within 20,000 cycles. The old and new top levels also ran in lockstep under the project's bench, all twelve runs at F = 1, 2 and 4, comparing every output on every edge. No run showed a difference. Formal equivalence of the two RTL versions was not run in this review.
+The change that registers stage C3's entry select and bypass flag from the C2 tag (specification, RTL freeze) was read against the specification, separately from its writing, for the bypass, abort, clear and reset cases and for each value of F. The old and new peak trackers ran side by side in a throwaway module harness (Verilator) with a model of the table written from the specification's rules, for 200,000 random cycles at F = 1, 2 and 4 with directed cases and random mid-run resets; the harness caught two planted faults (the bypass forced off, and the bypass without its abort term) within 20,000 cycles. The old and new top levels also ran in lockstep under the project's bench, all twelve runs at F = 1, 2 and 4, comparing every output on every edge. No run showed a difference. Formal equivalence of the two RTL versions was not run in this review.
 
 .. list-table::
    :header-rows: 1
