@@ -227,11 +227,11 @@ own-checks:
 		$(OPENROAD) scripts/report_cloned_registers.tcl,registers cloned|^(PASS|FAIL))
 	@$(call own_check,combiner_latency,WORK=$(OWN_WORK)/combiner_latency scripts/check_combiner_latency.sh)
 
-# Registers that synthesis merged or removed, which sign-off's register comparison lists as
-# having no partner: each proved equal to its partner or constant on the RTL, and found so in the
+# Registers of the RTL that have no flop of their own in the synthesized netlist (merged, constant
+# or unread): each proved equal to its partner, constant or unread on the RTL, and found so in the
 # synthesized netlist
 	@$(call own_check,register_merges,WORK=$(OWN_WORK)/register_merges NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
-		POINTS=build/signoff/consett_sync/rtl/points.txt scripts/check_register_merges.sh)
+		scripts/check_register_merges.sh)
 
 # The stage C3 change after freeze against the first freeze's combiner and peak tracker
 	@$(call own_check,peak_equivalence,WORK=$(OWN_WORK)/peak_equivalence scripts/check_peak_equivalence.sh)
@@ -320,7 +320,7 @@ own-checks-bad:
 
 # I - Q formed without its +1, which breaks the shared bit 0 of a sample's pair
 	@$(call own_bad_case,register_merges,WORK=$(OWN_BAD_WORK)/register_merges NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
-		POINTS=build/signoff/consett_sync/rtl/points.txt scripts/check_register_merges.sh \
+		scripts/check_register_merges.sh \
 		tests/cases/own/pairs_ones_complement.patch,^FAIL register_merges:)
 
 # The bypass flag without its kind term

@@ -44,8 +44,8 @@ module cs_peak #(
   // Cross-term rows i and i + 5 cover columns 2i+2..i+11 and 2i+12..i+16, so each pair shares a row.
   localparam int SQUARE_ROWS = 14;
 
-  logic [23:0]  metric_sum [F];
-  logic [23:0]  metric_carry [F];
+  logic [F-1:0][23:0] metric_sum;    // packed, so that synthesis keeps each bit's register name
+  logic [F-1:0][23:0] metric_carry;
   logic [F-1:0] c4_valid;
   logic [11:0]  c4_offset;
   logic [2:0]   c4_index;

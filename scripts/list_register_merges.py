@@ -1,7 +1,7 @@
 import re
 import sys
 
-netlist_path, points_path, wrapper_path = sys.argv[1:4]
+netlist_path, registers_path, wrapper_path = sys.argv[1:4]
 
 units = {
     "u_correlator.": "cs_correlator$consett_sync.u_correlator",
@@ -24,6 +24,11 @@ for line in open(wrapper_path):
     loop = re.search(r"for \(genvar (\w) = 0; \w < (\d+);", line)
     if loop:
         bound = {loop.group(1): int(loop.group(2))}
+    # an assertion that proves a register's only reader independent of it: '// unread: NAME'
+    unread = re.search(r"assert .*// unread: (u_\w+\.)(\S+)", line)
+    if unread:
+        claims[wrapper_units[unread.group(1)] + unread.group(2)] = ("unread", None)
+        continue
     found = re.search(r"assert \((u_\w+\.)(.+?) == (?:(u_\w+\.)(.+?)|1'b([01]))\);", line)
     if not found:
         continue
@@ -31,19 +36,30 @@ for line in open(wrapper_path):
     for value in range(next(iter(bound.values()), 1) if re.search(r"\b[ij]\b", left) else 1):
         names = [re.sub(r"\[([^\]]*\b[ij]\b[^\]]*)\]", lambda m: f"[{eval(m.group(1), {}, dict.fromkeys(bound, value))}]", name)
                  if name else None for name in (left, right)]
+        # the fields of a packed digit record, two at bits 4..0, one at 9..5, negative at 14..10
+        names = [re.sub(r"^(\w+_digits)\.(two|one|negative)\[(\d+)\]$",
+                        lambda m: f"{m.group(1)}[{5 * ['two', 'one', 'negative'].index(m.group(2)) + int(m.group(3))}]",
+                        name) if name else None for name in names]
+        # the peak tracker's packed metric rows, F words of 24 bits, are one vector in the netlist
+        names = [re.sub(r"^(metric_(?:sum|carry))\[(\d+)\]\[(\d+)\]$",
+                        lambda m: f"{m.group(1)}[{24 * int(m.group(2)) + int(m.group(3))}]", name)
+                 if name else None for name in names]
         key = wrapper_units[unit] + names[0]
         claims[key] = ("constant", constant) if constant else ("register", wrapper_units[partner_unit] + names[1])
         if not constant:
             claims.setdefault(wrapper_units[partner_unit] + names[1], ("register", key))
 
 # NETLIST
+# Synthesis keeps one module for each instance, named after the instance's path: every module
+# at or below a unit's instance is read
 text = open(netlist_path).read()
 bodies = {}
-for prefix, module in units.items():
-    start = text.find(f"module \\{module} ")
-    if start < 0:
-        fail(f"no module {module} in {netlist_path}")
-    bodies[prefix] = text[start:text.index("endmodule", start)]
+for prefix in units:
+    for path, start in ((m.group(1), m.start()) for m in re.finditer(r"module \\\w+\$consett_sync\.(\S+) ", text)):
+        if (path + ".").startswith(prefix):
+            bodies[path + "."] = text[start:text.index("endmodule", start)]
+    if not any(path.startswith(prefix) for path in bodies):
+        fail(f"no module for {prefix} in {netlist_path}")
 
 flops = {}
 drivers = {}
@@ -60,9 +76,17 @@ for prefix, body in bodies.items():
         drivers[prefix + net] = ("constant", value, None)
 
 # REGISTERS
-registers = [line.split(":", 1)[1].strip() for line in open(points_path) if line.startswith("only in the RTL:")]
+# Every register bit of the RTL in these units that has no flop of its own name in the netlist
+rtl_registers = [line.split() for line in open(registers_path) if line.strip()]
+if not rtl_registers or any(line[0] == "FAIL" for line in rtl_registers):
+    fail(f"the RTL's register list in {registers_path} is incomplete")
+registers = [names[0] for names in rtl_registers
+             if any(names[0].startswith(prefix) for prefix in units)
+             and not any(name in flops for name in names)]
+print(f"{len(rtl_registers)} register bits in the RTL, {len(registers)} of them in these units "
+      f"without a flop of their own in the netlist")
 if not registers:
-    fail(f"no register without a partner in {points_path}")
+    fail(f"no register of the RTL without its own flop in {netlist_path}")
 
 unexplained = 0
 for register in registers:
@@ -88,6 +112,8 @@ for register in registers:
         unexplained += not verdict
     elif claim and claim[0] == "register" and claim[1] in flops:
         print(f"PASS {register}: no net of its own, proved equal to {claim[1]}, kept as flop {claim[1]}")
+    elif claim and claim[0] == "unread" and register not in drivers:
+        print(f"PASS {register}: no net of its own, its only reader proved independent of it")
     elif claim and claim[0] == "constant":
         print(f"PASS {register}: no net of its own, proved constant {claim[1]}")
     else:

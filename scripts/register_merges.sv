@@ -198,6 +198,35 @@ module register_merges (
     end
   end
 
+  // TAP WEIGHTS
+  // Sixteen taps count to at most 16, so bit 5 of either weight is never set
+  always_comb begin
+    if (started) begin
+      assert (u_correlator.weight_re[5] == 1'b0);
+      assert (u_correlator.weight_im[5] == 1'b0);
+    end
+  end
+
+  // PRODUCT CARRY ROWS
+  // The three lowest bits of each carry row (bits 28..26) are never set
+  always_comb begin
+    if (started) begin
+      assert (u_lane.product_re[26] == 1'b0);
+      assert (u_lane.product_re[27] == 1'b0);
+      assert (u_lane.product_re[28] == 1'b0);
+      assert (u_lane.product_im[26] == 1'b0);
+      assert (u_lane.product_im[27] == 1'b0);
+      assert (u_lane.product_im[28] == 1'b0);
+    end
+  end
+
+  // TWIDDLE PHASE
+  // The phase step's bit 0 reaches the table index through the rounding alone, which adds 2 and
+  // keeps bits 9..2, so no reader depends on it
+  always_comb begin
+    assert (u_lane.twiddle_index == 8'(({u_lane.phase_step[9:1], 1'b0} + 10'd2) >> 2));  // unread: u_lane.phase_step[0]
+  end
+
   // METRIC ROWS
   // Each square is at most 2^22, so neither row reaches bit 23, and the carry row's two lowest
   // bits are never set
