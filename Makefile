@@ -233,6 +233,11 @@ own-checks:
 	@$(call own_check,register_merges,WORK=$(OWN_WORK)/register_merges NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
 		scripts/check_register_merges.sh)
 
+# Register copies made at placement: each the same flop on the same data, reset, scan enable and
+# clock sources as its original in the final layout. Stands in for the random runs of sign-off's
+# register comparison, which start each copy apart from its original
+	@$(call own_check,clone_copies,DESIGN_DB=$(FLOW_FINAL)/6_final.odb $(OPENROAD) scripts/check_clone_copies.tcl)
+
 # The stage C3 change after freeze against the first freeze's combiner and peak tracker
 	@$(call own_check,peak_equivalence,WORK=$(OWN_WORK)/peak_equivalence scripts/check_peak_equivalence.sh)
 
@@ -322,6 +327,10 @@ own-checks-bad:
 	@$(call own_bad_case,register_merges,WORK=$(OWN_BAD_WORK)/register_merges NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
 		scripts/check_register_merges.sh \
 		tests/cases/own/pairs_ones_complement.patch,^FAIL register_merges:)
+
+# A register copy whose data pin is moved to its original's output
+	@$(call own_bad_case,clone_copies,DESIGN_DB=$(FLOW_FINAL)/6_final.odb EDIT=tests/cases/own/clone_data_rewired.tcl \
+		$(OPENROAD) scripts/check_clone_copies.tcl,^FAIL .*_clone_[0-9]+.*: D from)
 
 # The bypass flag without its kind term
 	@$(call own_bad_case,peak_equivalence,WORK=$(OWN_BAD_WORK)/peak_equivalence \
