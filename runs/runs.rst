@@ -86,3 +86,13 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
      - 0 (signoff drc)
      - 869,085
      - r08_closure
+   * - R09
+     - 45b63a3 (metric rows packed), sign-off 6d24ea8
+     - GDS, routed ECO (two rounds), views and the full signoff run (SIGNOFF OPEN, rtl random runs as a tool fault)
+     - +0.080 (signoff)
+     - 0.00 (signoff)
+     - +0.018 (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 871,195
+     - r09_closure
