@@ -243,7 +243,7 @@ The peak tracker now registers the one-hot entry select and the bypass flag in s
 
 The second makes the combiner lane's circulating sums a packed array. As an unpacked array, synthesis mapped them as a memory and merged its words under new register names, which left those registers without a partner in the sign-off comparison of the netlist with the RTL (R06). The function is unchanged.
 
-A third change, for the same reason, makes the peak tracker's two metric rows of stage C4 (``metric_sum`` and ``metric_carry``) packed arrays. As unpacked arrays, synthesis mapped them as a memory and dropped the carry row's two constant low bits, after which it named the 21 live flops ``metric_carry[0][1..21]`` while they held the RTL's bits 2 to 22. The sign-off comparison of R08's netlist with the RTL then found 1,331 registers behind that row different from the RTL. As packed arrays, synthesis names the flops ``metric_carry[2..22]``, and the comparison of the synthesized netlist with the RTL passes. The function is unchanged: the same proof of the peak tracker against the first freeze passes.
+A third change, for the same reason, makes the peak tracker's two metric rows of stage C4 (``metric_sum`` and ``metric_carry``) packed arrays. As unpacked arrays, synthesis mapped them as a memory and dropped the carry row's two constant low bits, after which it named the 21 live flops ``metric_carry[0][1..21]`` while they held the RTL's bits 2 to 22. The sign-off comparison of R08's netlist with the RTL then found 1,331 registers behind that row different from the RTL. As packed arrays, synthesis names the flops ``metric_carry[2..22]``; the sign-off comparison of the synthesized netlist of 45b63a3 with the RTL passes all its items, and on R09's final netlist every register's next state is proved equal to the RTL's. The function is unchanged: the same proof of the peak tracker against the first freeze passes.
 
 The RTL is frozen at the commit that carries this paragraph, after commit 0895030.
 

@@ -92,7 +92,7 @@ Own checks
 
 ``make own-checks`` (``excerpts/r09_own_checks.txt``): 19 of 20 passed. New in this run: ``clone_copies`` (132 copies, each the same flop as its original on the same data, reset, scan enable and clock sources) and the register-merge check in its new form (5,962 register bits listed from the RTL; the 65 in the correlator, combiner lane and peak tracker without a flop of their own in the synthesized netlist are each proved equal to their partner, constant or unread). The stage slack table passes (no stage leaves more than 12.4% of the period unused, C2; ``excerpts/r09_stage_slack.txt``), and all 87 cloned registers have positive routed slack (``excerpts/r09_cloned_registers.txt``).
 
-Failed: ``clock_tree_slow``. Bank 0 (``u_window/u_bank_0/u_macro``) leads the mean flop arrival by 0.913 ns at the slow corner, 0.003 ns outside the band of 0.49 to 0.91 ns that the check holds to the plan's 0.7 ns. The flow chose its branch for 0.684 ns on the estimate after the tree; the routed tree put it 0.23 ns earlier. The other four memories lead by 0.66 to 0.82 ns, and all five pass at the fast corner (0.30 to 0.39 ns). One hold cell sits on one memory input pin (R08: none). Sign-off's slack check, which times the memories' own setup and hold, passes. Moving bank 0 to a later branch needs a new tree or a clock ECO; this run does neither, and the miss stays listed.
+Failed: ``clock_tree_slow``. Bank 0 (``u_window/u_bank_0/u_macro``) leads the mean flop arrival by 0.913 ns at the slow corner, 0.003 ns outside the band of 0.49 to 0.91 ns that the check holds to the plan's 0.7 ns. The flow chose its branch for 0.684 ns on the estimate after the tree; the routed tree put it 0.23 ns earlier. The other four memories lead by 0.66 to 0.82 ns, and all five pass at the fast corner (0.30 to 0.39 ns). One hold cell sits on one memory input pin (R08: none). Sign-off's slack check, which times the memories' own setup and hold, passes. The flow's choice after the tree against the routed result, slow corner: reference store 0.644 to 0.724 ns, bank 0 0.684 to 0.913, bank 1 0.716 to 0.819, bank 2 0.664 to 0.662, bank 3 0.716 to 0.787. So the routed lead is up to 0.23 ns more than the estimate that chose the branch. Moving bank 0 to a later branch needs a new tree or a clock ECO; this run does neither, and the miss stays listed.
 
 ``make own-checks-bad``: every check failed on its bad input (15 cases, the new register-copy case among them).
 

@@ -4,7 +4,7 @@ Consett-SYNC is the post-sleep resynchronization correlator of an NB-IoT/LTE-M m
 
 <img src="runs/img/r09_routed.png" width="360" alt="routed layout of run R09">
 
-**Status: not signed off.** Run R09 took the RTL of commit 45b63a3 to GDS and ran `make signoff SIGNOFF_FLAGS=--record` in a clean clone, moved forward to commit 6d24ea8 before its sign-off step (runs/r09_closure.rst says how). `signoff` ended in **SIGNOFF OPEN**: 28 checks pass, and the one open item is the random runs of the comparison of the final netlist with the RTL (`rtl`), listed in `signoff/pending` as a fault of the tool. Setup, hold and the electrical limits pass at every corner in both modes, as do DRC, LVS, equivalence, gate-level simulation, crossings, power and static drop. Of the project's own checks, 19 of 20 pass; the memory clock check misses its band by 3 ps at one memory (below), so `make signoff` exits 1.
+**Status: not signed off.** Run R09 took the RTL of commit 45b63a3 to GDS and ran `make signoff SIGNOFF_FLAGS=--record` in a clean clone, moved forward to commit 6d24ea8 before its sign-off step (the R09 run record says how). `signoff` ended in **SIGNOFF OPEN**: 28 checks pass, and the one open item is the random runs of the comparison of the final netlist with the RTL (`rtl`), listed in `signoff/pending` as a fault of the tool. Setup, hold and the electrical limits pass at every corner in both modes, as do DRC, LVS, equivalence, gate-level simulation, crossings, power and static drop. Of the project's own checks, 19 of 20 pass; the memory clock check misses its band by 3 ps at one memory (below), so `make signoff` exits 1.
 
 The RTL was frozen at commit 145b9c9 and changed after freeze in commit 0895030, for the setup paths of R06 and R07, and in commit 45b63a3, which packs the peak tracker's metric rows so that synthesis keeps the carry row's bit names (specification, RTL freeze). The outline is the frozen one: die 1,587.84 x 1,134.00 um (1.8006 mm2), core 1,547.52 x 1,103.76 um. The block is one level, so its own timing is its flat timing. Every figure below comes from run R09 (layout of 45b63a3, sign-off and own checks at 6d24ea8) unless its row names another run.
 
