@@ -57,9 +57,21 @@ while {[llength $nets] > 0} {
 utl::info FLW 931 "[dict size $branches] branch nets of clk above the leaf level."
 
 # A memory's arrival is predicted from the arrival at its branch net's loads and the distance
-# to its buffer. The prediction's error on each trial corrects the next choice, and the best of
-# four trials stays.
-proc predicted {net x y dbu} {
+# from the net's nearest pin to its buffer. The prediction's error on each trial corrects the
+# next choice, and the best of four trials stays.
+proc nearest_distance {net x y dbu} {
+  set nearest Inf
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+proc predicted {net distance} {
   set load ""
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -67,11 +79,16 @@ proc predicted {net x y dbu} {
       break
     }
   }
-  lassign [$load getAvgXY] found load_x load_y
-  set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]
   set pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
   return [expr {[arrival $pin] + 0.2 + 0.0004 * $distance}]
 }
+
+# Only branch nets within this distance of the memory's buffer are offered. The placement
+# estimate overstates a long clock wire: in run R09, bank 0 was fed over 1,033 um, which the
+# estimate read at 0.54 ns from the branch's driver to the memory pin and the routed layout at
+# 0.35 ns, so that the routed lead came out 0.19 ns over the estimate's. Feeds of 392 and 536 um
+# came out within 0.05 ns of it.
+set feed_reach 500
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set memory_index 0
@@ -95,9 +112,21 @@ foreach inst [$block getInsts] {
   $memory_net setSigType CLOCK
 
   set guesses {}
+  set far_guesses {}
+  set distances {}
   dict for {net loads} $branches {
     if {$loads >= 8} continue
-    dict set guesses $net [predicted $net $buffer_x $buffer_y $dbu]
+    set distance [nearest_distance $net $buffer_x $buffer_y $dbu]
+    dict set distances $net $distance
+    if {$distance <= $feed_reach} {
+      dict set guesses $net [predicted $net $distance]
+    } else {
+      dict set far_guesses $net [predicted $net $distance]
+    }
+  }
+  if {[dict size $guesses] == 0} {
+    utl::warn FLW 933 "No branch net of clk within $feed_reach um of [$inst getName]'s clock buffer; all are offered."
+    set guesses $far_guesses
   }
   set best ""
   set best_error Inf
@@ -130,8 +159,9 @@ foreach inst [$block getInsts] {
   [$buffer findITerm A] connect $best
   dict incr branches $best
   estimate_parasitics -placement
-  utl::info FLW 932 [format "%s clocked from %s at %.3f ns, %.3f ns ahead of the flops' mean." \
-    [$inst getName] [$best getName] [memory_arrival $inst] [expr {$mean - [memory_arrival $inst]}]]
+  utl::info FLW 932 [format "%s clocked from %s, %.0f um away, at %.3f ns, %.3f ns ahead of the flops' mean." \
+    [$inst getName] [$best getName] [dict get $distances $best] \
+    [memory_arrival $inst] [expr {$mean - [memory_arrival $inst]}]]
   incr memory_index
 }
 global_connect
