@@ -96,3 +96,13 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
      - 0 (signoff drc)
      - 871,195
      - r09_closure
+   * - R10
+     - 45b63a3, flow 2d4baed (memory clocks from nearby branches), ECO and sign-off af131b5
+     - GDS, routed ECO (one round), views and the full signoff run (SIGNOFF OPEN, rtl random runs as a tool fault); all own checks pass
+     - +0.040 (signoff)
+     - 0.00 (signoff)
+     - +0.018 (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 869,983
+     - r10_closure
