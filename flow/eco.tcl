@@ -149,7 +149,8 @@ utl::info FLW 953 "[dict size $reroute] nets routed again."
 # router's capacities, which the layer adjustments above cut to 35% of Metal2's tracks. In run
 # R10 the first round's 32 nets found no path free of overflow there (GRT-0116) and the ECO
 # stopped. The detailed router routes them on the real tracks, and its violation count and
-# sign-off's DRC judge the result; the congestion is written out for each round.
+# sign-off's DRC judge the result. The report file named below was not written in R10: the
+# incremental global route writes no congestion report, so none is read from a round.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
 global_connect

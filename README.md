@@ -47,7 +47,7 @@ Closed:
 Open:
 - `rtl`, the random runs (`signoff/pending`, a row whose reason starts 'tool:'; tried again in R10 with the same result). The check makes them for one undecided compare point (`u_capture.held_last[12]`). They start each register copy that the flow makes at placement from a random state of its own, apart from its original, and so differ from the RTL in cycle 0 (447 differences in R10, all at the correlator's partial sums behind the copied tap registers). The registers item pairs every copy and proves its next state equal. On a copy of R09's routed database with the copies folded back into their originals, the same check passed all 7 items. `scripts/check_clone_copies.tcl` stands in: each of the 132 copies is the same flop as its original on the same data, reset, scan enable and clock sources, and a copy whose data pin is moved fails it.
 - The R10 run is not one clean `make signoff` of one commit from an empty build folder: its clone built synthesis to routing at 2d4baed, and after the ECO stopped there (GRT-0116), was moved forward to af131b5, which changes only the ECO script, and ran the ECO onwards. The release commit adds documents and run records only.
-- The ECO script's comment at its incremental global route says that the congestion is written out for each round; in R10 the named report file was not written, since the incremental global route writes none. The comment stays as run, and is to be corrected with the next change to the ECO script (any change to it redoes the ECO).
+- The ECO script's comment at its incremental global route said that the congestion is written out for each round; in R10 the named report file was not written, since the incremental global route writes none. The comment was corrected after R10 (a comment-only change, which redoes the ECO); R10's figures come from the script before that correction.
 - Mutant survivors, each argued equivalent: bit 30 of the peak table's held copy and bit 18 of a best metric's read-back are always 0, since every metric is below 2^17 (specification, arithmetic); and the correction unit's `reading` flop loads 0 at the first clock edge inside any reset, before any request can act.
 - Bench time: 57 s in R10's sign-off run, against the aim of 40 s; the three long runs are each a full-size search that a check needs.
 - Cell count: the statement of work's estimate of 31,000 is below the specification's planned size at F = 1 (specification, planned size).
