@@ -106,3 +106,13 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
      - 0 (signoff drc)
      - 869,983
      - r10_closure
+   * - R11
+     - 45b63a3, flow ac46623 (R10's flow with a corrected comment in the ECO script)
+     - the release run: one ``make signoff`` of one commit from an empty build folder, GDS, routed ECO (one round), views, the full signoff run (SIGNOFF OPEN, rtl random runs as a tool fault) and all own checks; every database equal to R10's
+     - +0.040 (signoff)
+     - 0.00 (signoff)
+     - +0.018 (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 869,983
+     - r11_release
