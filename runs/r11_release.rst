@@ -58,7 +58,7 @@ Sign-off
 
 Figures (report.json): setup +0.040 ns at the slow corner in ``func`` (+1.036 ns in ``shift``), hold +0.018 ns at the fast corner, clock skew 0.472 ns, power 93.7 mW on the workload, drop 1.54 mV (0.13%), 0 DRC violations, 51,802 placed cells, 41,884 synthesized cells, cell area 869,983 um2, die 1,800,611 um2, 88.70 cycles per pass, 99.7% of lines and branches covered, mutants 93.3% (95% in the control draw; the same three survivors), bench 42 s (R10: 57 s on the same bench; the figure moves with the load that the other checks put on the machine). ``runs/signoff.csv``, renewed by ``--record``, came out equal to R10's. The worst setup endpoint is ``u_peak/held[0][61]``, +0.040 ns.
 
-The register comparison was tried again on R10's final netlist at the start of this session (``signoff run ... --only rtl`` with its own output folder): 6 of 7 items, the random runs failing with 447 differences, all in cycle 0, as in R10; and again inside R11 with the same result. The row stays in ``signoff/pending`` with its reason starting 'tool:', and ``scripts/check_clone_copies.tcl`` stands in.
+The register comparison was tried again on R10's final netlist, alone and while R11 was running (``signoff run ... --only rtl`` with its own output folder): 6 of 7 items, the random runs failing with 447 differences, all in cycle 0, as in R10; and again inside R11 with the same result. The row stays in ``signoff/pending`` with its reason starting 'tool:', and ``scripts/check_clone_copies.tcl`` stands in.
 
 Own checks
 ----------
