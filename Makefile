@@ -241,6 +241,9 @@ own-checks:
 # The stage C3 change after freeze against the first freeze's combiner and peak tracker
 	@$(call own_check,peak_equivalence,WORK=$(OWN_WORK)/peak_equivalence scripts/check_peak_equivalence.sh)
 
+# The capture unit's 12-bit last sample against the first freeze's 13-bit one
+	@$(call own_check,capture_equivalence,WORK=$(OWN_WORK)/capture_equivalence scripts/check_capture_equivalence.sh)
+
 # Hand-off views read back: the abstract with the kit's technology LEF, and each timing model
 # around the block, held to the block's own port timing at its corner
 	@mkdir -p $(VIEWS_CHECK)
@@ -335,6 +338,10 @@ own-checks-bad:
 # The bypass flag without its kind term
 	@$(call own_bad_case,peak_equivalence,WORK=$(OWN_BAD_WORK)/peak_equivalence \
 		scripts/check_peak_equivalence.sh tests/cases/own/bypass_without_kind.patch,^FAIL peak_)
+
+# The last sample taken as the length itself, one beat past the store
+	@$(call own_bad_case,capture_equivalence,WORK=$(OWN_BAD_WORK)/capture_equivalence \
+		scripts/check_capture_equivalence.sh tests/cases/own/last_sample_without_decrement.patch,^FAIL capture:)
 
 # An abstract with irq on the west edge and a TopMetal2 blockage
 	@$(call own_bad_case,views_abstract,python3 tests/cases/own/abstract_wrong_edge.py $(FLOW_VIEWS) \

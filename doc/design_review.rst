@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the statement of work and the plan. Each fault below came with a concrete failing case. The plan was changed for each, and no requirement was eased. A second reading of the plan later added DR-13.
+Before design work the plan went through independent readings, each given only the statement of work and the plan. Each fault below came with a concrete failing case. The plan was changed for each, and no requirement was eased. A second reading of the plan later added DR-13.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +135,8 @@ The change that registers stage C3's entry select and bypass flag from the C2 ta
      - Nothing said what the table holds after an abort (true before this change too).
      - Specification, best hypothesis and corrections.
      - fixed in the specification
+
+Review of the capture change after freeze
+-----------------------------------------
+
+The change that narrows the capture unit's staged and held index of a store's last sample from 13 to 12 bits (specification, RTL freeze) was read in an independent reading, given only the specification and the change, for store lengths of 4,096 and 1,536, an abort mid-store, a new request during a store, a request for the position just arriving, a reset mid-store, the first store after reset and the wrap at window sample 4,095. The sequencer puts only 4,096 or 1,536 on the store length, selected by a flop with reset, and for every length from 1 to 4,096 the low 12 bits less one give the same last index as before. The old and new capture units ran side by side in a throwaway module harness: eight runs of 1,000,000 random cycles in Verilator from random power-up values and three of 200,000 in Icarus from unknown values, with 529 random mid-run resets, store lengths drawn from 4,096 and 1,536, directed cases for each case above, and every output compared every cycle. The harness caught two planted faults in every run: the decrement dropped (first difference at cycle 21,583 of the first run) and an 11-bit compare (cycle 19,582 of the first run). The project's bench passed all twelve runs with the change. No run showed a difference. The reading notes that bit 12 of the store length is no longer read, so a length above 4,096 would be cut without a sign; the sequencer gives none. Formal equivalence was not part of this review; it is the own check ``capture_equivalence`` (specification, RTL freeze).

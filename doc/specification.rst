@@ -245,7 +245,9 @@ The second makes the combiner lane's circulating sums a packed array. As an unpa
 
 A third change, for the same reason, makes the peak tracker's two metric rows of stage C4 (``metric_sum`` and ``metric_carry``) packed arrays. As unpacked arrays, synthesis mapped them as a memory and dropped the carry row's two constant low bits, after which it named the 21 live flops ``metric_carry[0][1..21]`` while they held the RTL's bits 2 to 22. The sign-off comparison of R08's netlist with the RTL then found 1,331 registers behind that row different from the RTL. As packed arrays, synthesis names the flops ``metric_carry[2..22]``; the sign-off comparison of the synthesized netlist of 45b63a3 with the RTL passes all its items, and on R09's final netlist every register's next state is proved equal to the RTL's. The function is unchanged: the same proof of the peak tracker against the first freeze passes.
 
-The RTL is frozen at the commit that carries this paragraph, after commit 0895030.
+A fourth change narrows the capture unit's held last sample (``held_last``) and its store-stage copy from 13 to 12 bits. The sign-off comparison of R11's final netlist with the RTL proved 6,100 of 6,101 registers' next states and left one compare point, ``u_capture.held_last[12]``, undecided, so that it rested on random runs, not on a proof. That register has no reset and loads only with a store request, and its bit 12 is 0 after every request, since the sequencer asks for 4,096 or 1,536 samples and the last sample's index is below 4,096. The last sample is now the low 12 bits of the length less one, which gives 4,095 for 4,096, and the final-beat compare extends it with a zero bit 12. A proof holds the new capture unit to the first freeze's at every output from reset, for any input sequence and any length of 1 to 4,096 at a request, with the registers without reset starting arbitrary in each copy (k-induction of depth 4), and shows that the sequencer drives only its two lengths; the proof fails on a last sample taken without the decrement. The sign-off comparison of the synthesized netlist with the changed RTL then proved every output and all 5,965 registers' next states, with no point left undecided and no random runs. The function is unchanged.
+
+The RTL is frozen at the commit that carries this paragraph.
 
 The five memories form two strips with their pin edges facing the logic between them.
 

@@ -26,14 +26,14 @@ module cs_capture (
   logic [7:0]  beat_data;
   logic [16:0] beat_position;         // stream position of the beat in the port register
   logic [16:0] held_position;
-  logic [12:0] held_last;             // window sample of the last write
+  logic [11:0] held_last;             // window sample of the last write
 
   // Store stage, one cycle behind the port register
   logic        stage_valid;
   logic [7:0]  stage_data;
   logic        stage_request;
   logic [16:0] stage_position;
-  logic [12:0] stage_last;
+  logic [11:0] stage_last;
   logic        stage_request_match;   // beat at the requested position
   logic        stage_held_match;      // beat at the held position
   logic        stage_abort;
@@ -85,7 +85,10 @@ module cs_capture (
   // next beat is compared with a request of the stage before it is held.
   always_ff @(posedge clk) begin
     stage_position <= store_position;
-    stage_last <= store_length - 13'd1;
+    // A store is at most the 4,096 samples of the window, so the index of
+    // its last sample fits the 12 bits of a window sample: 4,096 gives 4,095
+    // from the wrap of the low 12 bits, and bit 12 of the length is not needed
+    stage_last <= store_length[11:0] - 12'd1;
     if (stage_request) begin
       held_position <= stage_position;
       held_last <= stage_last;
@@ -119,7 +122,7 @@ module cs_capture (
   assign next_beat = stage_valid && store_active && !stage_request;
   assign beat_stored = (first_beat || next_beat) && !stage_abort;
   assign index = first_beat ? 13'd0 : store_index;
-  assign final_beat = next_beat && !stage_abort && (store_index == held_last);
+  assign final_beat = next_beat && !stage_abort && (store_index == {1'b0, held_last});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
