@@ -317,11 +317,17 @@ own-checks-bad:
 	@$(call own_bad_case,clock_tree,EXTRA_CONSTRAINTS=tests/cases/own/memory_clock_late.sdc CORNER=slow $(CLOCK_TREE), \
 		^FAIL u_window/u_bank_0/u_macro leads the flops by)
 
-# A stage held to 5% of the period unused, a stage of no register, six extra combiner stages
+# A stage held to 5% of the period unused, a stage of no register, the net into the bypass
+# register's D without parasitics, six extra combiner stages
 	@$(call own_bad_case,stage_slack_strict,EXTRA_STAGES=tests/cases/own/stage_slack_strict.tcl \
 		$(SIGNOFF_SLOW) $(OPENROAD) scripts/report_stage_slack.tcl,^FAIL stage C2 at 5% leaves)
 	@$(call own_bad_case,stage_slack_unmatched,EXTRA_STAGES=tests/cases/own/stage_slack_unmatched.tcl \
 		$(SIGNOFF_SLOW) $(OPENROAD) scripts/report_stage_slack.tcl,^FAIL stage no such stage: pattern .* matches no register)
+	@$(call own_bad_case,stage_slack_unannotated,python3 tests/cases/own/spef_without_net.py \
+		build/signoff/consett_sync/parasitics/slow_1p08V_125C.spef $(OWN_BAD_WORK)/slow_without_net.spef \
+		'u_peak/bypass*' D && DESIGN_DB=build/signoff/consett_sync/layout/final.odb \
+		SPEF=$(OWN_BAD_WORK)/slow_without_net.spef $(OPENROAD) scripts/report_stage_slack.tcl, \
+		^FAIL unannotated driver .* on a reported path)
 	@$(call own_bad_case,combiner_latency,WORK=$(OWN_BAD_WORK)/combiner_latency \
 		scripts/check_combiner_latency.sh tests/cases/own/combiner_six_stages_late.patch, \
 		^FAIL combiner latency [0-9]+ cycles. over the limit of 9)

@@ -71,7 +71,56 @@ if {[catch {read_sdc constraints/consett_sync_func.sdc} message]} {
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 read_corner_parasitics
-report_parasitic_annotation
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+
+# UNANNOTATED DRIVERS
+# Outputs with no load and unused input ports are counted; any other driver without parasitics
+# is named. One on a path the table reports fails the check.
+set unannotated {}
+set partial {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (\w+)} $line -> kind]} {
+    puts $line
+  } elseif {[regexp {^ (\S.*)$} $line -> name]} {
+    lappend [expr {$kind eq "partially" ? "partial" : "unannotated"}] $name
+  }
+}
+set open_outputs {}
+set unused_inputs {}
+set other_drivers {}
+foreach name $unannotated {
+  set pin [get_pins -quiet $name]
+  set port [get_ports -quiet $name]
+  if {[llength $pin] == 1} {
+    set net [$pin net]
+    if {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net -filter direction==input]] == 0
+        && [llength [get_ports -quiet -of_objects $net]] == 0} {
+      dict incr open_outputs [get_property [get_cells -of_objects $pin] ref_name]
+      continue
+    }
+  } elseif {[llength $port] == 1 && [get_property $port direction] eq "input"} {
+    set terminal [[ord::get_db_block] findBTerm $name]
+    if {$terminal ne "NULL" && [llength [[$terminal getNet] getITerms]] == 0} {
+      lappend unused_inputs $name
+      continue
+    }
+  }
+  lappend other_drivers $name
+}
+set open_count [tcl::mathop::+ 0 {*}[dict values $open_outputs]]
+puts "unannotated drivers: $open_count open outputs of cells with no load, [llength $unused_inputs] unused input\
+  ports, [llength $other_drivers] other"
+dict for {cell count} $open_outputs {
+  puts [format "    %-40s %5d open outputs" $cell $count]
+}
+foreach name $unused_inputs {
+  puts "    unused input port $name"
+}
+foreach name $other_drivers {
+  puts "    other $name"
+}
 
 # WORST PATH INTO EACH STAGE
 # The path delay runs from the launching clock's arrival at its register to the data arrival,
@@ -85,31 +134,26 @@ proc clock_arrival {start_pin} {
   fail "no clock pin found beside [get_full_name $start_pin]"
 }
 
+# Read the worst path end in full before any other timing query. Each query, the pin arrival in
+# clock_arrival too, first deletes the path ends of the last find_timing_paths, and a path end
+# read after that crashed OpenSTA in Path::vertex.
 proc worst_path {pins} {
   set path_ends [find_timing_paths -to $pins -path_delay max -group_path_count 1 -sort_by_slack]
   if {[llength $path_ends] == 0} {
     return {}
   }
   set path_end [lindex $path_ends 0]
-  set points [get_property $path_end points]
-  set start [get_property [lindex $points 0] pin]
-  set arrival [get_property [lindex $points end] arrival]
-  return [list [get_property $path_end slack] [expr {$arrival - [clock_arrival $start]}] [get_full_name $start] \
-    [get_full_name [get_property $path_end endpoint]]]
-}
-
-# The breakdown needs the slack alone: reading a path's points for the tap registers stopped
-# OpenSTA (a vector index out of range) on R08's layout
-proc worst_slack {pins} {
-  set path_ends [find_timing_paths -to $pins -path_delay max -group_path_count 1 -sort_by_slack]
-  if {[llength $path_ends] == 0} {
-    return {}
+  set path_pins {}
+  foreach point [get_property $path_end points] {
+    lappend path_pins [get_property $point pin]
   }
-  return [get_property [lindex $path_ends 0] slack]
+  set arrival [get_property $point arrival]
+  return [list [get_property $path_end slack] $arrival $path_pins [get_property $path_end endpoint]]
 }
 
 set failures {}
 set misses {}
+set reported_pins {}
 puts "\nSlack by pipeline stage, func mode, slow corner, period $period ns"
 puts [format "%-18s %9s %10s %10s %8s %8s  %s" stage endpoints "slack ns" "path ns" unused limit verdict]
 dict for {stage patterns} $stages {
@@ -130,7 +174,10 @@ dict for {stage patterns} $stages {
     lappend failures "stage $stage: no timed path ends at its registers"
     continue
   }
-  lassign $worst slack delay start end
+  lassign $worst slack arrival path_pins end
+  set start [lindex $path_pins 0]
+  set delay [expr {$arrival - [clock_arrival $start]}]
+  lappend reported_pins {*}$path_pins
   set unused [expr {$slack / $period}]
   set verdict pass
 
@@ -145,21 +192,38 @@ dict for {stage patterns} $stages {
   }
   puts [format "%-18s %9d %10.3f %10.3f %7.1f%% %7.0f%%  %s" $stage [llength $stage_pins] $slack $delay \
     [expr {100 * $unused}] [expr {100 * $limit}] $verdict]
-  puts "    worst from $start to $end"
+  puts "    worst from [get_full_name $start] to [get_full_name $end]"
   foreach pattern $patterns {
     set pins [get_pins -quiet $pattern/D]
     if {[llength $pins] == 0} {
       puts [format "    %-56s %5d" $pattern 0]
       continue
     }
-    set slack [worst_slack $pins]
-    if {$slack eq {}} {
+    set worst [worst_path $pins]
+    if {$worst eq {}} {
       puts [format "    %-56s %5d %10s" $pattern [llength $pins] "no path"]
       continue
     }
+    lassign $worst slack arrival path_pins
+    lappend reported_pins {*}$path_pins
     puts [format "    %-56s %5d %10.3f" $pattern [llength $pins] $slack]
   }
 }
+
+# UNANNOTATED DRIVERS ON REPORTED PATHS
+set reported_names {}
+foreach pin $reported_pins {
+  dict set reported_names [get_full_name $pin] 1
+}
+set on_paths 0
+foreach name [concat $unannotated $partial] {
+  if {[dict exists $reported_names $name]} {
+    incr on_paths
+    lappend failures "unannotated driver $name on a reported path"
+  }
+}
+puts "\n$on_paths of [llength [concat $unannotated $partial]] unannotated drivers on the\
+  [dict size $reported_names] pins of the reported paths"
 
 # VERDICT
 foreach miss $misses {
