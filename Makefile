@@ -400,7 +400,7 @@ own-checks-bad:
 	fi
 	@echo "own-checks-bad: every check failed on its bad input"
 
-.PHONY: cases model-check bench mutants ci
+.PHONY: cases model-check bench mutants ci ci-function
 
 cases:
 	python3 model/gen_cases.py
@@ -416,8 +416,18 @@ mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
 # CONTINUOUS INTEGRATION
+# The function checks and the placement run side by side, since neither reads what the other
+# writes; each one's log is printed whole when both have ended
 ci: model-check
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/ci/function
-	$(MAKE) --no-print-directory flow-ci
+	mkdir -p build/ci
+	function_status=0; flow_status=0; \
+	$(MAKE) --no-print-directory ci-function > build/ci/function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory flow-ci > build/ci/flow.log 2>&1 || flow_status=$$?; \
+	wait $$function_job || function_status=$$?; \
+	cat build/ci/function.log build/ci/flow.log; \
+	test $$function_status = 0 && test $$flow_status = 0
 	$(SIGNOFF) --early $(PLACED_DB) --out build/ci/early
 	@echo "ci: 5 passed, 0 failed"
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/ci/function
