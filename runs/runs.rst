@@ -116,3 +116,13 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
      - 0 (signoff drc)
      - 869,983
      - r11_release
+   * - R12
+     - 2e75ddc (capture unit's last-sample index in 12 bits), flow 0e747b0
+     - the release run: one ``make signoff`` of one commit from an empty build folder, GDS, routed ECO (two rounds), views, the full signoff run (SIGNOFF PASS, the netlist proved equal to the RTL with no random runs) and all own checks
+     - +0.004 (signoff)
+     - 0.00 (signoff)
+     - +0.023 (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 871,790
+     - r12_release
