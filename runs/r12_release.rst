@@ -102,7 +102,7 @@ A first release run of 7a19fa6 on the same build, 21:31 to 21:52 UTC, failed onl
 CI trial
 --------
 
-``.ci/run`` on a clean clone of c139911 with an empty build folder and an empty HOME passed in 881 s, with the function checks (230 s of mutants) beside the flow through placement, while R12's DRC ran beside it on 4 cores (``excerpts/ci_trial_c139911.txt``).
+``.ci/run`` on a clean clone of c139911 with an empty build folder and an empty HOME passed in 881 s, with the function checks (230 s of mutants) beside the flow through placement, while R12's DRC ran beside it on 4 cores (``excerpts/ci_trial_c139911.txt``). After R12, a trial of f62b163 on an otherwise idle machine passed in 797 s (``excerpts/ci_trial_f62b163.txt``).
 
 The stage slack script
 ----------------------

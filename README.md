@@ -45,7 +45,7 @@ Closed:
 - Hand-off views in the release (`views/`, below), held by sign-off's rebuilt check to the views that `make views` builds.
 - The project's own checks (`scripts/`), each seen to fail on a bad input by `make own-checks-bad`. In R12 all 21 pass: scan shift, four-state, floorplan, final utilization, the clock tree at each corner, clock slew at each corner and mode, the stage slack table, the cloned-register report, combiner latency, register merges, register copies, the proofs of the changes after freeze (peak tracker, capture unit), the views read back, and TopMetal2.
 - The stage slack table no longer reads a path end after a later timing query, which had crashed OpenSTA at random in one bad case; on R11's database each of its four cases ran ten times at 8 threads without a crash (`runs/r12_release.rst`).
-- CI time: `make ci` now runs the function checks beside the flow through placement. A clean-clone trial of c139911 took 881 s (14.7 min) with sign-off's DRC of R12 running beside it on 4 cores (`runs/excerpts/ci_trial_c139911.txt`), inside the aim of 20 min; an earlier trial of 7a19fa6 at low priority beside R12's ECO and a sign-off run took 1,781 s. No trial ran on an idle machine.
+- CI time: `make ci` now runs the function checks beside the flow through placement. A clean-clone trial of f62b163 on an otherwise idle machine passed in 797 s (13.3 min; `runs/excerpts/ci_trial_f62b163.txt`), inside the aim of 20 min; one of c139911 took 881 s with sign-off's DRC of R12 beside it on 4 cores (`runs/excerpts/ci_trial_c139911.txt`).
 
 Open and known weaknesses:
 - Setup margin: +0.004 ns at the slow corner after the ECO's second round. It passes; it is thinner than R11's +0.040 ns on the old RTL, since the layout of the changed netlist is a new one.
