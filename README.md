@@ -52,7 +52,7 @@ Open and known weaknesses:
 - The ECO measures timing before each round and not after its last one, so when the second round runs the flow does not itself report the result; in R12 the second round's result was read by sign-off (+0.004 ns) and, on the same database, by the flow's extraction run by hand (+0.004 ns, met).
 - A weakness of sign-off's `rtl` check, no longer met by this design: its random runs, made only for an undecided point, start each register copy that the flow makes at placement from a random state of its own, apart from its original. Up to R11 one point was undecided (`u_capture.held_last[12]`), and those runs found 447 differences in cycle 0 at the correlator's partial sums behind the copied tap registers, while the registers item proved every copy equal; on a copy of R09's routed database with the copies folded back, the same check passed. `scripts/check_clone_copies.tcl` stays in the own checks.
 - Mutant survivors, each argued equivalent: bit 30 of the peak table's held copy and bit 18 of a best metric's read-back are always 0, since every metric is below 2^17 (specification, arithmetic); and the correction unit's `reading` flop loads 0 at the first clock edge inside any reset, before any request can act.
-- Bench time: 43 s in R12's sign-off run (41 s in the release run, 40 s in the CI trial; the figure moves with the load beside it), against the aim of 40 s; the three long runs are each a full-size search that a check needs.
+- Bench time: 43 s in R12's sign-off run (41 s in the release bars' run; 40 s and 42 s in the CI trials of c139911 and f62b163, the second on an idle machine), against the aim of 40 s; the three long runs are each a full-size search that a check needs.
 - Cell count: the statement of work's estimate of 31,000 is below the specification's planned size at F = 1 (specification, planned size).
 - Icarus cannot parse the RTL's struct functions, so the four-state check runs on the RTL as Yosys elaborates it and on the netlist.
 
