@@ -75,8 +75,10 @@ final-picture:
 
 # ECO
 # Repair on the routed database from its parasitics extracted at each corner, in up to two rounds,
-# each judged on a fresh extraction; then the flow's final report and GDS, as the variant eco. It
-# is redone only when the routed database or the ECO's scripts change in content.
+# each judged on a fresh extraction, and the last round's result extracted and judged again; then
+# the flow's final report and GDS, as the variant eco. The target fails when the final database
+# misses setup, hold or the electrical limits. It is redone only when the routed database or the
+# ECO's scripts change in content.
 FLOW_ECO = $(FLOW_WORK)/results/ihp-sg13g2/consett_sync/eco
 FLOW_FINAL = $(FLOW_ECO)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
@@ -103,11 +105,22 @@ eco:
 				RUN_LOG_NAME_STEM=6_0_eco_$$round; \
 			input=6_0_eco_$$round; \
 		done; \
+		if ! test -e $(FLOW_ECO)/$${input}_timing.txt; then \
+			ECO_INPUT=$$input $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+				RUN_LOG_NAME_STEM=6_0_extract_last; \
+			cat $(FLOW_ECO)/$${input}_timing.txt; \
+		fi; \
 		cp $(FLOW_ECO)/$$input.odb $(FLOW_ECO)/6_1_fill.odb; \
 		cp $(FLOW_ECO)/6_0_routed.sdc $(FLOW_ECO)/6_1_fill.sdc; \
 		$(ECO_ORFS) do-6_report do-gds; \
+		cp $(FLOW_ECO)/$${input}_timing.txt $(FLOW_ECO)/6_final_timing.txt; \
+		if ! grep -q " met$$" $(FLOW_ECO)/6_final_timing.txt; then \
+			echo "eco: the final database misses setup, hold or the electrical limits"; \
+			exit 1; \
+		fi; \
 		mv $(FLOW_ECO)/source.new $(FLOW_ECO)/source.sha1; \
 	fi
+	cat $(FLOW_ECO)/6_final_timing.txt
 
 # Each Liberty view comes from a session with its corner alone, since with both loaded the
 # fast view takes the slow clock-to-output. Each corner's parasitics are the final extraction
@@ -363,6 +376,10 @@ own-checks-bad:
 # A register copy whose data pin is moved to its original's output
 	@$(call own_bad_case,clone_copies,DESIGN_DB=$(FLOW_FINAL)/6_final.odb EDIT=tests/cases/own/clone_data_rewired.tcl \
 		$(OPENROAD) scripts/check_clone_copies.tcl,^FAIL .*_clone_[0-9]+.*: D from)
+
+# A clock gate copy whose enable is moved to its original's clock
+	@$(call own_bad_case,clone_copies_gate,DESIGN_DB=$(FLOW_FINAL)/6_final.odb EDIT=tests/cases/own/gate_copy_enable_rewired.tcl \
+		$(OPENROAD) scripts/check_clone_copies.tcl,^FAIL .*_copy_[0-9]+: GATE from)
 
 # The bypass flag without its kind term
 	@$(call own_bad_case,peak_equivalence,WORK=$(OWN_BAD_WORK)/peak_equivalence \

@@ -66,6 +66,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 # The kit's fanout limit of 8 binds the clock too, so a leaf buffer takes at most 8 sinks
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -root_buf sg13g2_buf_16 \
+	-buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+# Half-perimeter of the sinks that one clock gate drives
+export CLOCK_GATE_REACH ?= 120
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 # Repair waits for the SDC to be read again on the built tree, in the POST_CTS_TCL
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_gates.tcl]
+
 # MEMORY CLOCKS
 # The tree builder would balance the memories with the flops, and it ignores set_clock_latency
 # on pins. Their clock pins leave the clock net here and are hung on an upper branch once the

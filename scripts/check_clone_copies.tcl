@@ -68,7 +68,12 @@ proc source_of {iterm} {
       return [list "constant [expr {[[$inst getMaster] getName] eq {sg13g2_tiehi} ? 1 : 0}]" [expr {$inverted % 2}]]
     }
     if {$kind eq ""} {
-      return [list "[$inst getName]/[[$driver getMTerm] getName]" [expr {$inverted % 2}]]
+      # a copy of a clock gate stands for its original, whose copies are checked below
+      set name [$inst getName]
+      if {[is_clock_gate $inst]} {
+        regsub {_copy_[0-9]+$} $name "" name
+      }
+      return [list "$name/[[$driver getMTerm] getName]" [expr {$inverted % 2}]]
     }
     if {$kind eq "inverter"} {
       incr inverted
@@ -85,6 +90,10 @@ proc source_of {iterm} {
     set net [$input getNet]
   }
   return [list "a chain over 200 cells long" $inverted]
+}
+
+proc is_clock_gate {inst} {
+  return [regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]
 }
 
 # Flop kind: the master without its drive strength
@@ -129,12 +138,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATE COPIES
+# Each copy that the clock tree stage made of a gate (NAME_copy_N) is the same cell on the same
+# clock, enable and test enable sources as its original
+set gate_copies 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![is_clock_gate $inst] || ![regexp {^(.*)_copy_[0-9]+$} $name -> gate]} {
+    continue
+  }
+  incr gate_copies
+  set original [$block findInst $gate]
+  if {$original eq "NULL"} {
+    puts "FAIL $name: no original $gate"
+    incr failures
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [[$original getMaster] getName]} {
+    puts "FAIL $name: a [[$inst getMaster] getName], its original a [[$original getMaster] getName]"
+    incr failures
+    continue
+  }
+  foreach pin {CLK GATE SCE} {
+    set copy_source [source_of [$inst findITerm $pin]]
+    set original_source [source_of [$original findITerm $pin]]
+    if {$copy_source ne $original_source} {
+      puts "FAIL $name: $pin from [lindex $copy_source 0][expr {[lindex $copy_source 1] ? { inverted} : {}}],\
+        the original's from [lindex $original_source 0][expr {[lindex $original_source 1] ? { inverted} : {}}]"
+      incr failures
+    }
+  }
+}
+
 if {$copies == 0} {
   fail "no register copy in $::env(DESIGN_DB)"
 }
+if {$gate_copies == 0} {
+  fail "no clock gate copy in $::env(DESIGN_DB)"
+}
 if {$failures > 0} {
-  puts "FAIL $failures differences between register copies and their originals, over $copies copies"
+  puts "FAIL $failures differences between copies and their originals, over $copies register copies and $gate_copies clock gate copies"
   exit 1
 }
 puts "PASS $copies register copies, each a flop of its original's kind on the same data, reset, scan enable and clock sources"
+puts "PASS $gate_copies clock gate copies, each its original's cell on the same clock, enable and test enable sources"
 exit 0
