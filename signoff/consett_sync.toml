@@ -114,7 +114,8 @@ names = ["u_scan_lockup"]
 reason = "scan lockup latch where chain 1 passes from the pclk flops to the clk flops"
 
 # HAND-OFF VIEWS
-# Each committed view equals the one make views just wrote, the netlist and GDS compressed
+# Each committed view equals the one make views just wrote. The netlist and GDS are not
+# committed, and their checksums below hold them.
 [[rebuilt]]
 committed = "views/consett_sync.lef"
 built = "build/flow/views/consett_sync.lef"
@@ -128,10 +129,6 @@ committed = "views/consett_sync_fast.lib"
 built = "build/flow/views/consett_sync_fast.lib"
 
 [[rebuilt]]
-committed = "views/consett_sync.v.gz"
-built = "build/flow/views/consett_sync.v.gz"
-
-[[rebuilt]]
 committed = "views/consett_sync_func.sdc"
 built = "build/flow/views/consett_sync_func.sdc"
 
@@ -139,12 +136,8 @@ built = "build/flow/views/consett_sync_func.sdc"
 committed = "views/consett_sync_shift.sdc"
 built = "build/flow/views/consett_sync_shift.sdc"
 
-[[rebuilt]]
-committed = "views/consett_sync.gds.gz"
-built = "build/flow/views/consett_sync.gds.gz"
-
-# The checksums of the plain views hold a rebuilt Liberty to the same bytes too, beyond the 1%
-# its own items allow
+# The checksums hold the built netlist and GDS, and a rebuilt Liberty to the same bytes too,
+# beyond the 1% its own items allow
 [[rebuilt]]
 committed = "views/SHA256SUMS"
 built = "build/flow/views/SHA256SUMS"
