@@ -250,6 +250,9 @@ own-checks:
 		$(OPENROAD) scripts/report_cloned_registers.tcl,registers cloned|^(PASS|FAIL))
 	@$(call own_check,combiner_latency,WORK=$(OWN_WORK)/combiner_latency scripts/check_combiner_latency.sh)
 
+# Power by kind, unit and clock tree level from sign-off's power table, held to its total
+	@$(call own_check,power_breakdown,WORK=$(OWN_WORK)/power_breakdown python3 scripts/report_power.py)
+
 # Registers of the RTL that have no flop of their own in the synthesized netlist (merged, constant
 # or unread): each proved equal to its partner, constant or unread on the RTL, and found so in the
 # synthesized netlist
@@ -354,6 +357,15 @@ own-checks-bad:
 	@$(call own_bad_case,combiner_latency,WORK=$(OWN_BAD_WORK)/combiner_latency \
 		scripts/check_combiner_latency.sh tests/cases/own/combiner_six_stages_late.patch, \
 		^FAIL combiner latency [0-9]+ cycles. over the limit of 9)
+
+# The power table without the memories' rows, and no power table
+	@$(call own_bad_case,power_breakdown,python3 tests/cases/own/power_table_without_cells.py \
+		build/signoff/consett_sync/power/instances.tsv $(OWN_BAD_WORK)/instances_without_memories.tsv \
+		'RM_IHPSG13_*' && POWER_TABLE=$(OWN_BAD_WORK)/instances_without_memories.tsv \
+		WORK=$(OWN_BAD_WORK)/power_breakdown python3 scripts/report_power.py, \
+		^FAIL table total [0-9.]+ mW is [0-9.]+% from sign-off.s power_mw)
+	@$(call own_bad_case,power_breakdown_table,POWER_TABLE=$(OWN_BAD_WORK)/no_such_table.tsv \
+		WORK=$(OWN_BAD_WORK)/power_breakdown python3 scripts/report_power.py,^FAIL no power table at)
 
 # I - Q formed without its +1, which breaks the shared bit 0 of a sample's pair
 	@$(call own_bad_case,register_merges,WORK=$(OWN_BAD_WORK)/register_merges NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
