@@ -149,6 +149,14 @@ built = "build/flow/views/consett_sync.gds.gz"
 committed = "views/SHA256SUMS"
 built = "build/flow/views/SHA256SUMS"
 
+# SECOND BENCH
+# One-cycle events, hand-overs and idle accesses, beside the locked top-level bench
+[[extra_bench]]
+top = "consett_sync_events_tb"
+files = ["tb/consett_sync_tb_pkg.sv", "tb/consett_sync_events_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=abort", "+test=apb_idle", "+test=bist_edges", "+test=record_ready", "+test=reset_stream", "+test=rate72"]
+
 # POWER
 [power]
 workload = "test=workload"
