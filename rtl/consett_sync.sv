@@ -203,6 +203,7 @@ module consett_sync #(
   cs_bist u_bist (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bist_en       (bist_en),
     .bist_men      (bist_men),
     .bist_wen      (bist_wen),
@@ -525,6 +526,7 @@ module consett_sync #(
   cs_correction u_correction (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .best_metric     (best_metric),
     .best_offset     (best_offset),
     .seg_count       (seg_count),

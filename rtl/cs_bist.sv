@@ -2,6 +2,7 @@
 module cs_bist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         bist_en,
   input  logic [4:0]   bist_men,
@@ -29,6 +30,7 @@ module cs_bist (
   logic       enable_port;            // bist_en, first register
   logic [4:0] read_select;
   logic [31:0] read_data;
+  logic       port_clock;
 
   // ENABLE
   // mem_quiet is high in the cycle before and the cycle after mem_bist_en
@@ -50,7 +52,17 @@ module cs_bist (
   end
 
   // ACCESS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The port and read-data registers are clocked from bist_en rising until
+  // bist_active falls, so that the last requests and their read data still
+  // pass while bist_en falling reaches the memories.
+  cs_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (bist_en || bist_active),
+    .scan_en   (scan_en),
+    .gated_clk (port_clock)
+  );
+
+  always_ff @(posedge port_clock or negedge rst_n) begin
     if (!rst_n) begin
       mem_bist_men <= '0;
       mem_bist_wen <= 1'b0;
@@ -64,7 +76,7 @@ module cs_bist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clock) begin
     mem_bist_addr <= bist_addr;
     mem_bist_din <= bist_din;
     mem_bist_bm <= bist_bm;
@@ -80,7 +92,7 @@ module cs_bist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clock or negedge rst_n) begin
     if (!rst_n) begin
       bist_dout <= '0;
     end else begin

@@ -2,6 +2,7 @@
 module cs_correction (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [383:0] best_metric,
   input  logic [191:0] best_offset,
@@ -87,6 +88,18 @@ module cs_correction (
   logic [10:0] sample_correction;
   logic        sec_sequence;
   logic [2:0]  sec_index;
+  logic        unit_clock;
+
+  // UNIT CLOCK
+  // Open from either start until the unit is idle and its record has been
+  // taken. Both starts are held until the unit answers, and corr_valid keeps
+  // the gate open so that corr_ready is seen and the record leaves once.
+  cs_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (select_start || finish_start || reading || corr_valid),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clock)
+  );
 
   // PHASES
   // Both starts are levels held by the sequencer; a level that falls before
@@ -146,7 +159,7 @@ module cs_correction (
 
   // Every select of a wide register comes from a flop of its own, decoded from the next phase.
   // The compare runs a cycle behind the reads, from the second scan cycle to the end.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       numerator_load <= 1'b0;
@@ -188,14 +201,14 @@ module cs_correction (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (reading) begin
       candidate <= table_metric;
       candidate_index <= read_index;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_index <= '0;
     end else begin
@@ -210,7 +223,7 @@ module cs_correction (
   end
 
   // BEST HYPOTHESIS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       scan_metric <= '0;
       best_hypothesis <= '0;
@@ -230,7 +243,7 @@ module cs_correction (
   assign rise = {1'b0, candidate} - outer_sum;
   assign denominator = {1'b0, candidate, 1'b0} - {1'b0, outer_sum};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (plus_phase) begin
       outer_sum <= {1'b0, candidate};
     end else if (numerator_load) begin
@@ -238,7 +251,7 @@ module cs_correction (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       peak_offset <= '0;
       quality <= '0;
@@ -273,13 +286,13 @@ module cs_correction (
                         | ({26{split_load}} & {12'b0, split_dividend})
                         | ({26{stepping}} & {kept[24:0], 1'b0});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (numerator_load || denominator_phase || split_load || stepping) begin
       remainder <= remainder_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (denominator_phase) begin
       divisor <= denominator[24:0];
       quotient <= '0;
@@ -297,7 +310,7 @@ module cs_correction (
   end
 
   // Interpolation, q
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       interpolation <= '0;
     end else if (select_done) begin
@@ -329,7 +342,7 @@ module cs_correction (
   end
 
   // The record register also serves RESULT_LO and RESULT_HI
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       corr_data <= '0;
     end else if (finish_done) begin
@@ -338,7 +351,7 @@ module cs_correction (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       corr_valid <= 1'b0;
     end else if (finish_done) begin
