@@ -267,6 +267,9 @@ own-checks:
 # The capture unit's 12-bit last sample against the first freeze's 13-bit one
 	@$(call own_check,capture_equivalence,WORK=$(OWN_WORK)/capture_equivalence scripts/check_capture_equivalence.sh)
 
+# The BIST and correction unit clock gates against the units before them
+	@$(call own_check,unit_gate_equivalence,WORK=$(OWN_WORK)/unit_gate_equivalence scripts/check_unit_gate_equivalence.sh)
+
 # Hand-off views read back: the abstract with the kit's technology LEF, and each timing model
 # around the block, held to the block's own port timing at its corner
 	@mkdir -p $(VIEWS_CHECK)
@@ -371,6 +374,12 @@ own-checks-bad:
 # The last sample taken as the length itself, one beat past the store
 	@$(call own_bad_case,capture_equivalence,WORK=$(OWN_BAD_WORK)/capture_equivalence \
 		scripts/check_capture_equivalence.sh tests/cases/own/last_sample_without_decrement.patch,^FAIL capture:)
+
+# The correction gate closed while the record waits, and the BIST gate on bist_en alone
+	@$(call own_bad_case,unit_gate_record,WORK=$(OWN_BAD_WORK)/unit_gate_record \
+		scripts/check_unit_gate_equivalence.sh tests/cases/own/record_gate_without_valid.patch,^FAIL correction: FAIL)
+	@$(call own_bad_case,unit_gate_bist,WORK=$(OWN_BAD_WORK)/unit_gate_bist \
+		scripts/check_unit_gate_equivalence.sh tests/cases/own/bist_gate_without_active.patch,^FAIL bist: FAIL)
 
 # An abstract with irq on the west edge and a TopMetal2 blockage
 	@$(call own_bad_case,views_abstract,python3 tests/cases/own/abstract_wrong_edge.py $(FLOW_VIEWS) \
