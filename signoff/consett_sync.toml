@@ -149,6 +149,15 @@ built = "build/flow/views/consett_sync.gds.gz"
 committed = "views/SHA256SUMS"
 built = "build/flow/views/SHA256SUMS"
 
+# BENCHES
+# A core reset in each of the 48 cycles before a record, which spans the correction unit's whole
+# run, each followed by a search whose record is checked. The correction unit's clock stops at
+# idle, so a register that missed its reset would keep its value into the next search.
+[[extra_bench]]
+top = "correction_reset_tb"
+files = ["tb/consett_sync_tb_pkg.sv", "tests/own/correction_reset_tb.sv"]
+plusargs = ["+case=small"]
+
 # POWER
 [power]
 workload = "test=workload"
