@@ -122,7 +122,7 @@ Ports
      - out
      - 32
      - clk
-     - BIST read data, three cycles after the request
+     - BIST read data, three cycles after the request (BIST below)
 
 Port timing
 -----------
@@ -208,6 +208,11 @@ The record is held on ``corr_data`` with ``corr_valid`` high until a cycle in wh
      - bits 23..10 of the best metric
 
 Fields of a check that did not run (``SEC_DONE`` = 0) are 0.
+
+BIST
+----
+
+A read request in cycle n returns the OR of the selected memories' data on ``bist_dout`` in cycle n + 3. That value is defined only when ``bist_en`` was high in cycle n - 1, so that the request reaches the memories while they are switched to their BIST pins. Every request that takes effect meets this, since requests take effect from the fourth cycle after ``bist_en`` rises. At other times ``bist_dout`` is undefined.
 
 APB
 ---

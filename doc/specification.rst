@@ -82,6 +82,8 @@ Since m0 is at least m- and m+, q lies within ±64. The division is done by a se
 
 The timing error is e = t_peak - ``NOMINAL`` in samples. It is split into a subframe correction floor(e / 1,920) (4 bits signed, -3 to 2) and a sample correction e - 1,920 × floor(e / 1,920) (0 to 1,919), by a second pass of the same divider.
 
+The correction unit is clocked through one clock gate. The gate opens in the cycle in which the sequencer raises the selection's or the finish's start, and it closes once the unit is idle again with no record waiting on ``corr_valid``. Between the selection and the finish, and for the whole search and secondary check, the unit holds its results with its clock stopped. Both starts are levels that the sequencer holds until the unit answers, so the unit never misses one. A waiting record keeps the gate open, so the unit sees ``corr_ready`` and the record leaves exactly once.
+
 Secondary check
 ---------------
 
@@ -135,12 +137,14 @@ BIST
 
 The memories are tested through the BIST ports. ``bist_en`` is registered twice before it reaches the memories' ``A_BIST_EN`` pins. Every memory enable, functional and BIST, is held low in the cycle before and the cycle after ``A_BIST_EN`` changes, as the memory's datasheet requires. ``bist_men`` selects the memories (bit i for window bank i, bit 4 for the reference store), and a write goes to every selected memory. A read request presented on the ports in cycle n returns the OR of the selected memories' data on ``bist_dout`` in cycle n + 3 (one input register, the memory, one output register). BIST requests take effect from the fourth cycle after ``bist_en`` rises. While ``scan_en`` is 1 every memory enable is held low, so shifting writes nothing.
 
+The BIST port registers and the read-data registers are clocked through a clock gate that is open while ``bist_en`` or ``bist_active`` is high, that is, from the cycle in which ``bist_en`` rises to the second cycle after the one in which it falls. The last requests and their read data therefore still pass while the fall of ``bist_en`` reaches the memories. The registers that sample ``bist_en`` itself keep their clock. While BIST is off the gated registers hold their values and the memories ignore their BIST pins. ``bist_dout`` is defined in cycle n + 3 only for a request in cycle n that reaches the memories while ``A_BIST_EN`` is high (in cycle n + 1), which holds whenever ``bist_en`` was high in cycle n - 1 and covers every request that takes effect. At other times ``bist_dout`` is undefined.
+
 Test
 ----
 
 The design is full scan in four chains of equal length, stitched by placement, with a lockup latch where a chain passes from ``pclk`` to ``clk`` flops. No chain ends on a synchronizer's first stage. In ``shift`` both clocks run at 25 MHz and ``scan_en`` and ``test_mode`` are 1. ``test_mode`` bypasses the reset synchronizers. The scan ports stand in the RTL with ``scan_out`` tied low, and are rewired when scan is inserted.
 
-Clock gates (``cs_clock_gate``, the kit's ``sg13g2_slgcp_1`` with its test enable on ``scan_en``) sit on every register group with a common enable: lane accumulators, the holding register, combiner accumulators, peak-table entries, tail-cache rows and configuration.
+Clock gates (``cs_clock_gate``, the kit's ``sg13g2_slgcp_1`` with its test enable on ``scan_en``) sit on every register group with a common enable: lane accumulators, the holding register, combiner accumulators, peak-table entries, tail-cache rows and configuration. Two unit gates stop the BIST port registers and the correction unit while they have nothing to do (BIST and best hypothesis sections). The sequencer, the status and interrupt registers, the capture unit and the APB bridge have no unit gate, because they act on one-cycle events (abort, search done, store request), count beats through the search or take the APB setup phase.
 
 Pipeline
 --------
@@ -246,6 +250,29 @@ The second makes the combiner lane's circulating sums a packed array. As an unpa
 A third change, for the same reason, makes the peak tracker's two metric rows of stage C4 (``metric_sum`` and ``metric_carry``) packed arrays. As unpacked arrays, synthesis mapped them as a memory and dropped the carry row's two constant low bits, after which it named the 21 live flops ``metric_carry[0][1..21]`` while they held the RTL's bits 2 to 22. The sign-off comparison of R08's netlist with the RTL then found 1,331 registers behind that row different from the RTL. As packed arrays, synthesis names the flops ``metric_carry[2..22]``; the sign-off comparison of the synthesized netlist of 45b63a3 with the RTL passes all its items, and on R09's final netlist every register's next state is proved equal to the RTL's. The function is unchanged: the same proof of the peak tracker against the first freeze passes.
 
 A fourth change narrows the capture unit's held last sample (``held_last``) and its store-stage copy from 13 to 12 bits. The sign-off comparison of R11's final netlist with the RTL proved 6,100 of 6,101 registers' next states and left one compare point, ``u_capture.held_last[12]``, undecided, so that it rested on random runs, not on a proof. That register has no reset and loads only with a store request, and its bit 12 is 0 after every request, since the sequencer asks for 4,096 or 1,536 samples and the last sample's index is below 4,096. The last sample is now the low 12 bits of the length less one, which gives 4,095 for 4,096, and the final-beat compare extends it with a zero bit 12. A proof holds the new capture unit to the first freeze's at every output from reset, for any input sequence and any length of 1 to 4,096 at a request, with the registers without reset starting arbitrary in each copy (k-induction of depth 4), and shows that the sequencer drives only its two lengths; the proof fails on a last sample taken without the decrement. The sign-off comparison of the synthesized netlist with the changed RTL then proved every output and all 5,965 registers' next states, with no point left undecided and no random runs. The function is unchanged.
+
+A fifth change, for power, puts the BIST port registers and the correction unit behind unit clock gates. Sign-off's power check on R12's layout gives 94.1 mW on the workload, and the power breakdown of that layout puts the BIST unit's 121 flops at about 0.8 mW (6.4 uW each) and the correction unit's 262 at about 1.6 mW (6.0 uW each). Both units are clocked every cycle and have nothing to do for most of the search. Each gate is a ``cs_clock_gate`` with its test enable on ``scan_en``, which now reaches both units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers behind the gate
+     - the gate is open while
+   * - ``cs_bist``
+     - port registers (``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din``, ``bist_bm``), read select and ``bist_dout``
+     - ``bist_en`` or ``bist_active``
+   * - ``cs_correction``
+     - every register of the unit
+     - ``select_start``, ``finish_start``, a phase other than idle, or ``corr_valid``
+
+In BIST the five registers that sample ``bist_en`` keep their clock. Each enable is either a level that its source holds until the unit answers (``bist_en``, the two starts) or a flop beside the gate, and each covers the unit's own pending state: ``bist_active`` stays high until the fall of ``bist_en`` has reached the memories, and ``corr_valid`` holds the correction gate open until the record is taken.
+
+The own check ``unit_gate_equivalence`` holds each gated unit to the unit at commit 52dbd39, side by side on the kit gate's latch model, from a reset at the first clock edge, with every input free afterwards, resets and both starts included, and with the registers without reset starting arbitrary in each copy. The correction unit is equal at every output (k-induction of depth 20 steps, with Yosys-SMTBMC and Yices, since its widest sum has 26 bits). The BIST unit is equal at ``mem_bist_en``, ``mem_quiet``, ``bist_active`` and ``bist_rise`` always, at its memory port registers while ``bist_active`` is high, and at ``bist_dout`` under the condition given in the BIST section (property-directed reachability, ABC's pdr). The check fails with a counterexample on the correction gate without ``corr_valid`` in its enable, where ``corr_valid`` stays high after ``corr_ready`` so that the record would be taken again (at step 15 of the trace), and on the BIST gate enabled by ``bist_en`` alone, where the port registers stop while ``bist_active`` is still high (at step 7).
+
+Function, throughput and cycle timing at the ports are unchanged, apart from ``bist_dout`` where the BIST section leaves it undefined. The sign-off comparison of the synthesized netlist of commit 57a0df2 with its RTL proved all 133 outputs and all 5,965 registers' next states, clocks and resets, with no point left undecided. Sign-off's bench check of that commit passed all twelve runs.
+
+Sign-off's mutants check of commit 57a0df2 caught 27 of 30 drawn mutants and 20 of 20 control ones. Of its three survivors, one is new: ``select_done`` without its reset. With the correction unit's clock stopped at idle, a register that misses its reset keeps its value into the next search, and no run of the bench caught it. The bench ``correction_reset_tb`` resets the core in each of the 48 cycles before a record, which spans the correction unit's whole run, and checks the record of a search after each reset. With it the mutants check caught that mutant, 28 of 30 in all, and the two survivors left are the two that the CI trial of commit f62b163 also left. A release counts only the project's own bench, so there the figure stays at 27 of 30.
 
 The RTL is frozen at the commit that carries this paragraph.
 
