@@ -142,7 +142,7 @@ built = "build/flow/views/consett_sync_shift.sdc"
 committed = "views/SHA256SUMS"
 built = "build/flow/views/SHA256SUMS"
 
-# SECOND BENCH
+# SECOND BENCHES
 # One-cycle events, hand-overs and idle accesses, beside the locked top-level bench
 [[extra_bench]]
 top = "consett_sync_events_tb"
@@ -150,7 +150,20 @@ files = ["tb/consett_sync_tb_pkg.sv", "tb/consett_sync_events_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=abort", "+test=apb_idle", "+test=bist_edges", "+test=record_ready", "+test=reset_stream", "+test=rate72"]
 
+# A core reset in each of the 48 cycles before a record, which spans the correction unit's whole
+# run, each followed by a search whose record is checked. The correction unit's clock stops at
+# idle, so a register that missed its reset would keep its value into the next search.
+[[extra_bench]]
+top = "correction_reset_tb"
+files = ["tb/consett_sync_tb_pkg.sv", "tests/own/correction_reset_tb.sv"]
+plusargs = ["+case=small"]
+
 # POWER
 [power]
 workload = "test=workload"
 mode = "func"
+
+# Release 1.2 draws at most 80 mW on the workload, 15% below release 1.1's 94.1 mW
+[[goal]]
+figure = "power_mw"
+max = 80
