@@ -63,14 +63,17 @@ export GPL_TIMING_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the clock too, so a leaf buffer takes at most 8 sinks
+# The kit's fanout limit of 8 binds the clock too, so a leaf buffer takes at most 8 sinks. A
+# buf_16 drives the root, buf_8 and buf_4 the branches, and a buf_4 each leaf of 8 sinks, well
+# inside the clock slew limit at the slow corner. Release 1.1's tree had no buffer list and was
+# built from buf_16 throughout, with 456 dummy loads; both cost power and bought no timing.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
 	-distance_between_buffers $(CTS_BUF_DISTANCE) -root_buf sg13g2_buf_16 \
 	-buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
-# Half-perimeter of the sinks that one clock gate drives
-export CLOCK_GATE_REACH ?= 400
+# Each clock gate drives at most 8 sinks within this half-perimeter, in um, and is copied for more
+export CLOCK_GATE_REACH = 400
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 # Repair waits for the SDC to be read again on the built tree, in the POST_CTS_TCL
 export SKIP_CTS_REPAIR_TIMING = 1
