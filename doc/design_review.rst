@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan went through independent readings, each given only the statement of work and the plan. Each fault below came with a concrete failing case. The plan was changed for each, and no requirement was eased. A second reading of the plan later added DR-13.
+Before design work the plan went through independent readings, each given only the statement of work and the plan. Each fault below came with a concrete failing case. The plan was changed for each, and no requirement was eased. A second reading of the plan later added DR-13, and a reading of the plan's power recovery for release 1.2, given the project as built as well, added DR-14 to DR-18.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +77,31 @@ Before design work the plan went through independent readings, each given only t
      - medium
      - The second capture starts at P - 4 and window offset 4 is the predicted position.
      - bench case ``sec_rate72`` (sequence at index 2), ``sec_b_far`` (index 7)
+   * - DR-14
+     - A gated sequencer misses one-cycle events: an ABORT write makes the abort command high for one cycle, a sequencer whose gate opens from a registered enable sees it an edge late, stays busy and refuses every later start until ``rst_n``.
+     - high
+     - The sequencer and the status and interrupt registers keep their clocks. A unit gate goes only where every input the unit acts on is a level held until the unit answers.
+     - second bench runs ``abort`` (ABORT early, midway and late in a search) and ``bist_edges`` (``bist_en`` rising in the first search cycle, midway, at the last window read and after it), each followed by a STATUS read, an ``irq`` check and a new start with its record checked
+   * - DR-15
+     - A gated capture unit freezes its sample counter at one beat per 72 cycles, so the block waits for the secondary capture forever, and it misses the one-cycle store request.
+     - high
+     - The capture unit keeps its clock.
+     - bench case ``sec_rate72``, second bench runs ``rate72`` (a passed and a waited-for position at one beat per 72 cycles) and ``reset_stream`` (a beat in every cycle around three ``rst_n`` releases)
+   * - DR-16
+     - A gated APB bridge opens its gate from ``psel`` in the access phase and answers the first access after an idle period with ``pslverr``.
+     - high
+     - The bridge keeps its clocks.
+     - second bench run ``apb_idle`` (STATUS and ID reads and ABORT writes as the first access after 1 to 64 idle ``pclk`` cycles, during a search and idle), and the reset runs of DR-6
+   * - DR-17
+     - A smaller buffer level below a clock gate delays the gated flops by 0.20 to 0.22 ns against 0.14 with ``sg13g2_buf_16``, and takes release 1.1's worst setup path, a peak-table gate's enable at +0.004 ns, to about -0.07 ns.
+     - high
+     - No buffer level below a clock gate: each gate drives at most 8 flip-flops directly and is copied beside its groups, with every gate's arrival and enable slack reported.
+     - the clock tree stage of the release run, the own check ``power_breakdown`` (each gate's buffer levels, arrival and enable slack) and sign-off setup in ``func`` at the slow corner
+   * - DR-18
+     - A unit gate that closes on its unit's pending state: the correction gate enabled from its divide closes while ``corr_valid`` waits, so the record is taken again at each later ready, and BIST's gate enabled from ``bist_en`` closes before the fall reaches the memories.
+     - medium
+     - The correction gate's enable holds it open until the record is taken, and BIST's is ``bist_en`` or ``bist_active``. The specification lists what holds each gate open.
+     - own check ``unit_gate_equivalence`` and its two failing cases, second bench runs ``record_ready`` (``corr_ready`` low for 0, 1, 2 and 100 cycles, one transfer each) and ``bist_edges`` (a start 0 to 4 cycles after ``bist_en`` falls), and ``correction_reset_tb``
 
 Review of the stage C3 change after freeze
 ------------------------------------------
