@@ -212,7 +212,7 @@ Fields of a check that did not run (``SEC_DONE`` = 0) are 0.
 BIST
 ----
 
-A read request in cycle n returns the OR of the selected memories' data on ``bist_dout`` in cycle n + 3. That value is defined only when ``bist_en`` was high in cycle n - 1, so that the request reaches the memories while they are switched to their BIST pins. Every request that takes effect meets this, since requests take effect from the fourth cycle after ``bist_en`` rises. At other times ``bist_dout`` is undefined.
+A read request in cycle n returns the OR of the selected memories' data on ``bist_dout`` in cycle n + 3. That value is defined only when the request reaches the memories while they are switched to their BIST pins, with ``A_BIST_EN`` high in cycle n + 1, which holds for every request that takes effect. At other times ``bist_dout`` is undefined.
 
 APB
 ---

@@ -137,7 +137,7 @@ BIST
 
 The memories are tested through the BIST ports. ``bist_en`` is registered twice before it reaches the memories' ``A_BIST_EN`` pins. Every memory enable, functional and BIST, is held low in the cycle before and the cycle after ``A_BIST_EN`` changes, as the memory's datasheet requires. ``bist_men`` selects the memories (bit i for window bank i, bit 4 for the reference store), and a write goes to every selected memory. A read request presented on the ports in cycle n returns the OR of the selected memories' data on ``bist_dout`` in cycle n + 3 (one input register, the memory, one output register). BIST requests take effect from the fourth cycle after ``bist_en`` rises. While ``scan_en`` is 1 every memory enable is held low, so shifting writes nothing.
 
-The BIST port registers and the read-data registers are clocked through a clock gate that is open while ``bist_en`` or ``bist_active`` is high, that is, from the cycle in which ``bist_en`` rises to the second cycle after the one in which it falls. The last requests and their read data therefore still pass while the fall of ``bist_en`` reaches the memories. The registers that sample ``bist_en`` itself keep their clock. While BIST is off the gated registers hold their values and the memories ignore their BIST pins. ``bist_dout`` is defined in cycle n + 3 only for a request in cycle n that reaches the memories while ``A_BIST_EN`` is high (in cycle n + 1), which holds whenever ``bist_en`` was high in cycle n - 1 and covers every request that takes effect. At other times ``bist_dout`` is undefined.
+The BIST port registers and the read-data registers are clocked through a clock gate that is open while ``bist_en`` or ``bist_active`` is high, that is, from the cycle in which ``bist_en`` rises to the second cycle after the one in which it falls. The last requests and their read data therefore still pass while the fall of ``bist_en`` reaches the memories. The registers that sample ``bist_en`` itself keep their clock. While BIST is off the gated registers hold their values and the memories ignore their BIST pins. ``bist_dout`` is defined in cycle n + 3 only for a request in cycle n that reaches the memories while ``A_BIST_EN`` is high (in cycle n + 1), which covers every request that takes effect. At other times ``bist_dout`` is undefined. Both unit gates are also open while ``rst_n`` holds the core in reset, so that their registers see clock edges during the reset as they did without the gates.
 
 Test
 ----
@@ -261,12 +261,12 @@ A fifth change, for power, puts the BIST port registers and the correction unit 
      - the gate is open while
    * - ``cs_bist``
      - port registers (``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din``, ``bist_bm``), read select and ``bist_dout``
-     - ``bist_en`` or ``bist_active``
+     - ``bist_en`` or ``bist_active``, or the core reset
    * - ``cs_correction``
      - every register of the unit
-     - ``select_start``, ``finish_start``, a phase other than idle, or ``corr_valid``
+     - ``select_start``, ``finish_start``, a phase other than idle, or ``corr_valid``, or the core reset
 
-In BIST the five registers that sample ``bist_en`` keep their clock. Each enable is either a level that its source holds until the unit answers (``bist_en``, the two starts) or a flop beside the gate, and each covers the unit's own pending state: ``bist_active`` stays high until the fall of ``bist_en`` has reached the memories, and ``corr_valid`` holds the correction gate open until the record is taken.
+In BIST the five registers that sample ``bist_en`` keep their clock. Each enable is either a level that its source holds until the unit answers (``bist_en``, the two starts) or a flop beside the gate, and each covers the unit's own pending state: ``bist_active`` stays high until the fall of ``bist_en`` has reached the memories, and ``corr_valid`` holds the correction gate open until the record is taken. Each gate is also open while the core reset is held. The reading of the change (design review, review of the unit clock gates) found that a register behind a gate that stays closed through a reset keeps its power-up value in a two-state simulation that starts with the reset already low, since no falling edge reaches its asynchronous reset. Silicon resets it on the level, but sign-off's gate-level simulation starts from random states, so the gates now pass the clock during reset as the units did without them.
 
 The own check ``unit_gate_equivalence`` holds each gated unit to the unit at commit 52dbd39, side by side on the kit gate's latch model, from a reset at the first clock edge, with every input free afterwards, resets and both starts included, and with the registers without reset starting arbitrary in each copy. The correction unit is equal at every output (k-induction of depth 20 steps, with Yosys-SMTBMC and Yices, since its widest sum has 26 bits). The BIST unit is equal at ``mem_bist_en``, ``mem_quiet``, ``bist_active`` and ``bist_rise`` always, at its memory port registers while ``bist_active`` is high, and at ``bist_dout`` under the condition given in the BIST section (property-directed reachability, ABC's pdr). The check fails with a counterexample on the correction gate without ``corr_valid`` in its enable, where ``corr_valid`` stays high after ``corr_ready`` so that the record would be taken again (at step 15 of the trace), and on the BIST gate enabled by ``bist_en`` alone, where the port registers stop while ``bist_active`` is still high (at step 7).
 

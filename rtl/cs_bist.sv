@@ -54,10 +54,11 @@ module cs_bist (
   // ACCESS
   // The port and read-data registers are clocked from bist_en rising until
   // bist_active falls, so that the last requests and their read data still
-  // pass while bist_en falling reaches the memories.
+  // pass while bist_en falling reaches the memories, and during reset, as in
+  // the correction unit.
   cs_clock_gate u_port_gate (
     .clk       (clk),
-    .enable    (bist_en || bist_active),
+    .enable    (bist_en || bist_active || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (port_clock)
   );

@@ -93,10 +93,14 @@ module cs_correction (
   // UNIT CLOCK
   // Open from either start until the unit is idle and its record has been
   // taken. Both starts are held until the unit answers, and corr_valid keeps
-  // the gate open so that corr_ready is seen and the record leaves once.
+  // the gate open so that corr_ready is seen and the record leaves once. The
+  // gate is also open during reset, so that every register sees clock edges
+  // while the reset is held, as without the gate. A simulator that starts with
+  // the reset already low never sees its falling edge, and would otherwise
+  // leave the registers at their power-up values.
   cs_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (select_start || finish_start || reading || corr_valid),
+    .enable    (select_start || finish_start || reading || corr_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (unit_clock)
   );
