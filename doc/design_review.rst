@@ -140,3 +140,61 @@ Review of the capture change after freeze
 -----------------------------------------
 
 The change that narrows the capture unit's staged and held index of a store's last sample from 13 to 12 bits (specification, RTL freeze) was read in an independent reading, given only the specification and the change, for store lengths of 4,096 and 1,536, an abort mid-store, a new request during a store, a request for the position just arriving, a reset mid-store, the first store after reset and the wrap at window sample 4,095. The sequencer puts only 4,096 or 1,536 on the store length, selected by a flop with reset, and for every length from 1 to 4,096 the low 12 bits less one give the same last index as before. The old and new capture units ran side by side in a throwaway module harness: eight runs of 1,000,000 random cycles in Verilator from random power-up values and three of 200,000 in Icarus from unknown values, with 529 random mid-run resets, store lengths drawn from 4,096 and 1,536, directed cases for each case above, and every output compared every cycle. The harness caught two planted faults in every run: the decrement dropped (first difference at cycle 21,583 of the first run) and an 11-bit compare (cycle 19,582 of the first run). The project's bench passed all twelve runs with the change. No run showed a difference. The reading notes that bit 12 of the store length is no longer read, so a length above 4,096 would be cut without a sign; the sequencer gives none. Formal equivalence was not part of this review; it is the own check ``capture_equivalence`` (specification, RTL freeze).
+
+Review of the unit clock gates
+------------------------------
+
+The change that puts the BIST port registers and the correction unit behind unit clock gates (specification, RTL freeze) was read in an independent reading, given the statement of work, the plan's section on power recovery with its review findings, the specification, the interface and the change. The sequencer and the kit's memory model were read only where the two units take their inputs. The change was worked through for ``corr_ready`` low 0, 1, 2 and 100 cycles after ``corr_valid`` rises, a start level falling in each phase, ``rst_n`` in each phase and with a record waiting, the first start after reset, a start in the cycle the gate closes, a one-segment search, the finish start after the secondary check, ``bist_en`` falling with reads in flight, a read in the first cycle that reaches the memories, and ``scan_en`` high. With its gate closed the correction unit, if it were clocked, would change only ``read_index`` and ``scan_metric``, and the start edge reloads both before either is read, so the gate cannot change an output. The frozen units of commit 52dbd39 and the gated units of commit 1376176 then ran side by side in a throwaway module harness (Verilator 5.046, ``--binary --timing``, the kit gate's latch model) from random power-up values, with random mid-run resets and every output compared in every cycle from the first reset on. Inputs were random apart from what the specification promises: a start is held until the unit answers or falls as an abort, and the configuration is held while a start is high. Four runs of 500,000 cycles per unit (seeds 1 to 4) and four of 5,000,000 (seeds 11 to 14) showed no difference at any output of the correction unit. In BIST they showed none at ``mem_bist_en``, ``mem_quiet``, ``bist_active`` and ``bist_rise``, none at the memory port registers while ``bist_active`` was high, and none at ``bist_dout`` for a request that met the memories with ``A_BIST_EN`` high (209,442 to 237,594 compared cycles per short run). The harness caught every planted fault in every seed. The correction gate without ``corr_valid`` first differed at cycle 4,151 of run 1, where ``corr_valid`` stayed high after ``corr_ready``, and the BIST gate enabled by ``bist_en`` alone at cycle 15 of run 1, at the memory select while ``A_BIST_EN`` was high. The correction gate without its phase term differed at cycle 3,149 of run 1, and the BIST gate enabled by ``bist_active`` alone at cycle 4 of run 1. Sign-off's bench check of commit 1376176 passed 16 of 16 items, all twelve runs, in 55 s. Formal equivalence, a top-level lockstep run, gate-level and scan shift simulation, and the timing and power of the gates were not part of this review. ``test_mode`` was read only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 10
+
+   * - id
+     - case
+     - read or run
+     - verdict
+   * - RV-12
+     - ``corr_ready`` low 0, 1, 2 and 100 cycles after ``corr_valid`` rises.
+     - ``corr_valid`` holds the gate open until the cycle with ``corr_ready`` high. Each delay occurred 66 to 100 times per short run, and both copies made the same number of transfers (438 to 467 per run).
+     - holds
+   * - RV-13
+     - A start level falling, as after an abort or a rise of ``bist_en``, in each phase.
+     - ``reading`` keeps the gate open for the cycle that returns the phase to idle. Aborts fell in phases 1 to 12 over the four short runs.
+     - holds
+   * - RV-14
+     - ``rst_n`` in each phase and with a record waiting.
+     - The reset reaches the registers through a closed gate, and the registers without reset are loaded before they are read. Resets fell in all 13 phases over the short runs, 41 to 50 per run with a record waiting.
+     - holds
+   * - RV-15
+     - The first start after reset, and a start in the cycle the gate closes.
+     - The start level opens the gate for its own edge, which reloads ``read_index`` and clears ``scan_metric``. 111 to 134 starts per short run came in the cycle in which the gate would have closed.
+     - holds
+   * - RV-16
+     - A one-segment search, and the finish start after the secondary check.
+     - Hypothesis 8 is set at the start edge, and the results hold with the clock stopped through the wait, the second capture and the check. Each short run had 170 to 186 one-segment selections and 430 to 458 finish starts 0 to 3,000 cycles after a selection.
+     - holds
+   * - RV-17
+     - ``bist_en`` falling with reads in flight, and a read in the first cycle that reaches the memories.
+     - The gate opens in the cycle of the rise and stays open to the second cycle after the fall. Each short run had 264 to 299 falls with a read in the three cycles before, and 155 to 185 requests in the first cycle whose requests take effect.
+     - holds
+   * - RV-18
+     - ``scan_en`` high, and ``test_mode``.
+     - ``scan_en`` opens both gates, so every register is clocked as before (8,485 to 11,677 cycles per short run). ``test_mode`` only bypasses the reset synchronizers and reaches neither gate. Shift through the gates was not simulated.
+     - holds
+   * - RV-19
+     - ``bist_dout`` while BIST is off.
+     - It holds its last value, 0 after reset, where the frozen unit followed the memories. The two differed in 243,334 to 273,692 cycles per short run, each where the specification leaves ``bist_dout`` undefined.
+     - as specified
+   * - RV-20
+     - ``bist_en`` is high in the last cycle of a core reset (cycle n - 1) and low from the first cycle after it, with a read in cycle n. The interface defines ``bist_dout`` in cycle n + 3 because ``bist_en`` was high in cycle n - 1. The frozen unit returns the selected memories' output there and the gated unit returns 0, because the reset cleared ``bist_active`` and the gate stays closed.
+     - Seen in short runs 1, 3 and 4 (first at cycle 342,078 of run 1) and in all four long runs. The request never reaches the memories, since the reset holds ``A_BIST_EN`` low, so no BIST result changes. The specification's statement that ``bist_en`` high in cycle n - 1 puts ``A_BIST_EN`` high in cycle n + 1 fails across a reset, and the own check ``unit_gate_equivalence`` compares ``bist_dout`` only under the ``A_BIST_EN`` condition. The condition in both documents should be ``A_BIST_EN`` high in cycle n + 1.
+     - open
+   * - RV-21
+     - The specification says that BIST requests take effect from the fourth cycle after ``bist_en`` rises, without saying which cycle it counts.
+     - A request presented in the second cycle after the one in which ``bist_en`` rises is the first performed, since the memories are held quiet in the first and second cycles. In every run the earliest performed request came there. The interface's claim that every performed request had ``bist_en`` high in cycle n - 1 held for all 123,967 to 140,839 performed requests per short run.
+     - open, wording
+   * - RV-22
+     - In a two-state simulation whose reset is low from time zero, with no falling edge, the registers behind a closed unit gate never take their reset.
+     - With random power-up values and the reset held from time zero, one of eight harness seeds showed ``select_done`` different at cycle 3, while the frozen unit took the reset at the first clock edge. Hardware is not affected, because the reset is asynchronous, and a four-state simulation sees X to 0 as an edge. At the top level ``core_rst_n`` gives no falling edge when the reset synchronizer's last flop powers up at 0.
+     - open, benches only
