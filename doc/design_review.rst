@@ -214,7 +214,7 @@ The change that puts the BIST port registers and the correction unit behind unit
    * - RV-20
      - ``bist_en`` is high in the last cycle of a core reset (cycle n - 1) and low from the first cycle after it, with a read in cycle n. The interface defines ``bist_dout`` in cycle n + 3 because ``bist_en`` was high in cycle n - 1. The frozen unit returns the selected memories' output there and the gated unit returns 0, because the reset cleared ``bist_active`` and the gate stays closed.
      - Seen in short runs 1, 3 and 4 (first at cycle 342,078 of run 1) and in all four long runs. The request never reaches the memories, since the reset holds ``A_BIST_EN`` low, so no BIST result changes. The specification's statement that ``bist_en`` high in cycle n - 1 puts ``A_BIST_EN`` high in cycle n + 1 fails across a reset, and the own check ``unit_gate_equivalence`` compares ``bist_dout`` only under the ``A_BIST_EN`` condition. The condition in both documents should be ``A_BIST_EN`` high in cycle n + 1.
-     - open
+     - fixed in the documents (commit 4057daa)
    * - RV-21
      - The specification says that BIST requests take effect from the fourth cycle after ``bist_en`` rises, without saying which cycle it counts.
      - A request presented in the second cycle after the one in which ``bist_en`` rises is the first performed, since the memories are held quiet in the first and second cycles. In every run the earliest performed request came there. The interface's claim that every performed request had ``bist_en`` high in cycle n - 1 held for all 123,967 to 140,839 performed requests per short run.
@@ -222,4 +222,6 @@ The change that puts the BIST port registers and the correction unit behind unit
    * - RV-22
      - In a two-state simulation whose reset is low from time zero, with no falling edge, the registers behind a closed unit gate never take their reset.
      - With random power-up values and the reset held from time zero, one of eight harness seeds showed ``select_done`` different at cycle 3, while the frozen unit took the reset at the first clock edge. Hardware is not affected, because the reset is asynchronous, and a four-state simulation sees X to 0 as an edge. At the top level ``core_rst_n`` gives no falling edge when the reset synchronizer's last flop powers up at 0.
-     - open, benches only
+     - fixed: both gates open during the core reset (commit 4057daa)
+
+After this reading, commit 4057daa opened both gates while the core reset is held (RV-22) and restated the condition for ``bist_dout`` at ``A_BIST_EN`` (RV-20). The same harness then ran the gated units of 4057daa against the frozen ones: four runs of 500,000 cycles per unit showed no difference at any output where the specification defines it, and the harness with the reset low from time zero ran 16 seeds of 500,000 cycles without a difference, seed 3 included, which had shown ``select_done`` different before. The own check ``unit_gate_equivalence`` and sign-off's bench check (twelve runs) passed on that commit.
