@@ -127,7 +127,7 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
      - 871,790
      - r12_release
    * - R13 trials a to d
-     - 2e75ddc, R12's placed database; flow of 4197a57 with the settings of each trial
+     - 2e75ddc, R12's placed database; flow of 4197a57 (a) and da6e05f (b to d) with each trial's settings
      - clock tree stage with its timing repair, four clock tree designs (``runs/r13_clock_tree.rst``)
      - +0.246, -0.175 (stopped), +0.381, +0.079 (placement estimate)
      - 0.00 (a, c, d), placement estimate
