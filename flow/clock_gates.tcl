@@ -1,10 +1,10 @@
 # CLOCK GATE COPIES
-# A gate drives its flops directly, with no buffer level below it, so that its clock arrives as
+# A gate sits next to its flops, with one buffer below it, so that its clock arrives nearly as
 # late as the flops' own and its enable keeps the time (specification, clock tree). A gate with
 # more than 8 sinks, or with sinks spread wider than the reach below, is copied, and each copy is
 # placed at the middle of its group. The groups come from halving the sinks along the longer side
-# of their spread until each holds 8 or fewer within the reach. The reach keeps each gate's net
-# short enough for the gate's single drive strength.
+# of their spread until each holds 8 or fewer within the reach, which splits only the widest
+# groups.
 set gate_fanout 8
 set gate_reach [expr {$::env(CLOCK_GATE_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set block [ord::get_db_block]
@@ -96,8 +96,41 @@ foreach gate $gates {
     incr copies
   }
 }
+
+# GATE BUFFERS
+# The kit's gate has a single, weak drive: in R13 a gate driving 7 or 8 flops gave them clock
+# slews of 140 to 509 ps at the typical corner, against sign-off's 150 ps. Each gate and copy
+# therefore drives one sg13g2_buf_4 beside it, which drives the group, and that one buffer is
+# the only level below a gate.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaf_nets {}
+foreach net $gated_nets {
+  set gate_pin ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate_pin $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  set gate [$gate_pin getInst]
+  set buffer [odb::dbInst_create $block $buffer_master [$gate getName]_buffer]
+  set leaf_net [odb::dbNet_create $block [$net getName]_buffer]
+  $leaf_net setSigType CLOCK
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $leaf_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf_net
+  place_at_middle $buffer $sinks
+  lappend leaf_nets $leaf_net
+}
+set gated_nets [concat $gated_nets $leaf_nets]
+
 global_connect
-utl::info FLW 940 "[llength $gates] clock gates, $copies copies added; each drives at most $gate_fanout sinks within $::env(CLOCK_GATE_REACH) um."
+utl::info FLW 940 "[llength $gates] clock gates, $copies copies added; each drives one buffer for at most $gate_fanout sinks within $::env(CLOCK_GATE_REACH) um."
 
 # The tree builder balances each gate as a sink of its parent tree and builds nothing below it.
 # set_cts_config -skip_nets stops on a misspelt command in this OpenROAD, so the nets are
