@@ -95,8 +95,8 @@ Before design work the plan went through independent readings, each given only t
    * - DR-17
      - A smaller buffer level below a clock gate delays the gated flops by 0.20 to 0.22 ns against 0.14 with ``sg13g2_buf_16``, and takes release 1.1's worst setup path, a peak-table gate's enable at +0.004 ns, to about -0.07 ns.
      - high
-     - No buffer level below a clock gate: each gate drives at most 8 flip-flops directly and is copied beside its groups, with every gate's arrival and enable slack reported.
-     - the clock tree stage of the release run, the own check ``power_breakdown`` (each gate's buffer levels, arrival and enable slack) and sign-off setup in ``func`` at the slow corner
+     - No buffer level below a clock gate: each gate drives at most 8 flip-flops directly and is copied beside its groups, with every gate's arrival and enable slack reported. Run R13 showed that the kit's single-strength gate cannot drive 7 or 8 flip-flops within sign-off's clock slew limit of 150 ps at the typical corner (up to 509 ps), so each gate and copy now drives one ``sg13g2_buf_4`` for its group, one level in place of release 1.1's two to five. This amendment has not had an independent reading.
+     - sign-off setup in ``func`` at the slow corner and the own check ``power_breakdown`` (each gate's buffer levels, arrival and enable slack) in R13; the amendment so far only at the clock tree stage (``runs/r13_release.rst``, trial e)
    * - DR-18
      - A unit gate that closes on its unit's pending state: the correction gate enabled from its divide closes while ``corr_valid`` waits, so the record is taken again at each later ready, and BIST's gate enabled from ``bist_en`` closes before the fall reaches the memories.
      - medium

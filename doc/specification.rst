@@ -316,7 +316,7 @@ Clock tree
 
 The tree is built from the west ``clk`` pin with at most 8 loads a buffer, the kit's fanout limit. A ``sg13g2_buf_16`` drives the root, ``sg13g2_buf_8`` and ``sg13g2_buf_4`` the branches, and a ``sg13g2_buf_4`` each leaf of up to 8 flip-flops, well inside the clock slew limit at the slow corner. The tree has no dummy loads.
 
-No buffer level sits below a clock gate. Each gate drives its flip-flops directly, at most 8 of them within a half-perimeter of 400 um, and a gate with more is copied once for each further group, next to its group. The groups come from halving a gate's flip-flops along the longer side of their spread until each group fits. The tree builder takes each gate and each copy as a sink of the main tree and builds nothing below it. A gate's clock therefore arrives only its own delay ahead of its flip-flops, and its enable keeps nearly the whole period: a buffer level below a gate takes 0.14 to 0.22 ns from the enable's path, and release 1.1's worst setup path was such an enable. The gate copies share their original's enable, test enable and clock, and each enable net is buffered for its new loads before the tree is built. The memories' clock pins hang on a branch above the leaf level, so that they see the clock about 0.7 ns before the flip-flops at the slow corner and about 0.3 ns at the fast one. At real pin slews the memories' input hold is 0.89 to 0.97 ns at the slow corner and 0.34 to 0.40 ns at the fast one, so this offset saves a hold buffer on each of their 750 input pins, and the read path gains the same time. The memory inputs have more than 5 ns of setup slack to pay for it. Each memory gets a buffer of its own beside its clock pins, fed from a branch net within 500 um of it: the offset is chosen on the placement estimate after the tree is built, and that estimate overstates a longer clock wire (run R09 fed bank 0 over 1,033 um, and its routed lead came out 0.19 ns above the estimate's). The offset is measured on every run. ``pclk`` has its own small tree from the north pin.
+Each clock gate sits beside the flip-flops that it gates, with one buffer below it. A gate takes at most 8 flip-flops within a half-perimeter of 400 um, and a gate with more is copied once for each further group, next to its group. The groups come from halving a gate's flip-flops along the longer side of their spread until each group fits. Each gate and copy drives one ``sg13g2_buf_4`` beside it, which drives the group: the kit's only clock gates have a single weak drive, and in run R13, where each gate drove its 7 or 8 flip-flops directly, their clock pins saw slews of 140 to 509 ps at the typical corner against sign-off's limit of 150 ps. The tree builder takes each gate and copy as a sink of the main tree and builds nothing below it. A gate's clock therefore arrives only its own delay and one buffer's ahead of its flip-flops, where release 1.1 had two to five levels of ``sg13g2_buf_16`` below each gate and its worst setup path was such a gate's enable. The gate copies share their original's enable, test enable and clock, and each enable net is buffered for its new loads before the tree is built.
 
 Timing budgets
 --------------
