@@ -41,7 +41,7 @@ The constraints are written back from a timing session, so that each port delay 
 
 Each timing model comes from a session with one corner loaded, because with both corners loaded the fast model takes the slow clock-to-output and would hide hold misses at the top.
 
-The release carries the views in ``views/``: the abstract, both timing models, both modes' constraints, and the netlist and GDS compressed with ``gzip -n -9`` (``consett_sync.v.gz``, ``consett_sync.gds.gz``). ``views/SHA256SUMS`` holds the SHA-256 of each plain view. The parasitics are not committed; ``make views`` writes them from the final database. Each text view's first line says that ``make views`` generated it. The GDS in ``views/`` is the ECO's GDS with the write dates of its library and cell records set to zero (``scripts/clear_gds_dates.py``), so that two builds of the same layout give the same file; its shapes are the flow's. After the flow, ``make views`` rebuilds every view into ``build/flow/views`` and ``make views-commit`` copies them into ``views/``; sign-off's rebuilt check holds each committed file to the one just built, byte for byte, and the checksums hold the Liberty files to the same bytes as well.
+The repository carries release 1.1's views in ``views/``: the abstract, both timing models and both modes' constraints. The netlist and GDS are not committed; ``make views`` builds them, and ``views/SHA256SUMS`` holds the SHA-256 of every view, the netlist and GDS included, so that a rebuilt netlist and GDS can be held to release 1.1's. The parasitics are not committed; ``make views`` writes them from the final database. Each text view's first line says that ``make views`` generated it. The GDS in ``views/`` is the ECO's GDS with the write dates of its library and cell records set to zero (``scripts/clear_gds_dates.py``), so that two builds of the same layout give the same file; its shapes are the flow's. After the flow, ``make views`` rebuilds every view into ``build/flow/views`` and ``make views-commit`` copies the committed ones into ``views/``; sign-off's rebuilt check holds each committed file to the one just built, byte for byte, and the checksums hold the Liberty files, the netlist and the GDS to the same bytes as well.
 
 Pins
 ----

@@ -136,3 +136,33 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
      - -
      - not kept
      - r13_clock_tree
+   * - R13
+     - 4057daa (unit clock gates, open during reset), flow 4057daa (clock gates copied beside their flops, buffers 100 um apart)
+     - one ``make signoff`` of one commit from an empty build folder: GDS, routed ECO (one round), views, the full signoff run (SIGNOFF FAIL: ``clocks``, slew at typical behind the gates, and ``rebuilt``, release 1.1's views) and the own checks
+     - +0.085 (signoff)
+     - 0.00 (signoff)
+     - +0.026 (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 815,825
+     - r13_release
+   * - R13d
+     - 4057daa, flow 2a39f9f (R13's with buffers 200 um apart)
+     - one ``make signoff`` from an empty build folder, stopped by ``make eco``: the ECO left -0.031 ns after two rounds
+     - -0.031 (flow extraction)
+     - -0.031 (flow extraction)
+     - +0.021 (flow extraction)
+     - 0
+     - 0 (router)
+     - not kept
+     - r13_release
+   * - R13 trial e
+     - 4057daa, R13's placed database; flow 46d5bac (one buffer below each clock gate)
+     - clock tree stage, then global route{TRIAL_E_STAGE}
+     - +0.024 (tree stage), -0.27 (global route){TRIAL_E_WNS}
+     - -8.05 (global route)
+     - +0.031 (tree stage)
+     - -
+     - -
+     - not kept
+     - r13_release

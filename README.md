@@ -2,13 +2,15 @@
 
 Consett-SYNC is the post-sleep resynchronization correlator of an NB-IoT/LTE-M modem, built as one flat hard macro (`consett_sync`) in IHP SG13G2 at 138.24 MHz. After a long sleep it captures a window of 4,096 samples, searches it over eight adjacent timing offsets at a time and sixteen frequency hypotheses, checks the secondary sequence after a short second capture, and returns a 64-bit correction record with an interrupt. Five 256x32 SRAMs hold the window and the reference taps.
 
-<img src="runs/img/r12_routed.png" width="360" alt="routed layout of run R12">
+<img src="runs/img/r13_routed.png" width="360" alt="routed layout of run R13">
 
-**Status: signed off (SIGNOFF PASS), release 1.1.** Run R12 is one `make signoff SIGNOFF_FLAGS=--record` of commit 0e747b0 in a clean clone with an empty build folder and an empty HOME, from synthesis to the project's own checks without a stop (4 hours 21 minutes at 8 threads; `runs/r12_release.rst`). `signoff` ended in **SIGNOFF PASS**: 29 checks pass, none is open, and `signoff/pending` is gone. The comparison of the final netlist with the RTL (`rtl`) is now a full proof: every output and all 6,097 registers' next states, the register copies included, with no point left to random runs. Setup, hold and the electrical limits pass at every corner in both modes, as do DRC, LVS, equivalence, gate-level simulation, crossings, power and static drop. All 21 of the project's own checks pass, and each of the 17 bad inputs makes its check fail; `make signoff` exited 0. The release bars (`signoff run signoff/consett_sync.toml --release`) then passed on the same layout with the committed views: SIGNOFF PASS, 31 checks, the rebuilt and record checks included (release 1.1, below).
+**Status: release 1.1 is the signed-off release (SIGNOFF PASS, run R12); release 1.2, the power recovery, is not signed off yet.** Run R13, one `make signoff SIGNOFF_FLAGS=--record` of commit 4057daa from an empty build folder, built the power-recovery layout: 74.8 mW on the workload by sign-off's power check, against release 1.1's 94.1 mW, with setup, hold, electrical limits, DRC, LVS, equivalence, the netlist proved against the RTL and gate-level simulation passing. Its sign-off failed two checks: `clocks`, since the clock gates, each driving up to 8 flops directly, left 4,014 clock pins over sign-off's slew limit of 150 ps at the typical corner, and `rebuilt`, since the committed views are release 1.1's. The flow now puts one buffer below each gate, which removed every slew miss at the clock tree stage (trial e); that flow has not yet been taken to sign-off. The figures, the cause and the fix are in `runs/r13_release.rst`.
 
-The RTL was frozen at commit 145b9c9 and changed after freeze in commit 0895030, for the setup paths of R06 and R07, in commit 45b63a3, which packs the peak tracker's metric rows so that synthesis keeps the carry row's bit names, and in commit 2e75ddc, which holds the capture unit's last-sample index in the 12 bits that a 4,096-sample window needs, so that the comparison with the netlist leaves no point undecided (specification, RTL freeze). The outline is the frozen one: die 1,587.84 x 1,134.00 um (1.8006 mm2), core 1,547.52 x 1,103.76 um. The block is one level, so its own timing is its flat timing. Every figure below comes from run R12 (commit 0e747b0, the RTL of 2e75ddc) unless its row names another run.
+The RTL was frozen at commit 145b9c9 and has been changed after freeze five times, each with its reason and its proof against the earlier units (specification, RTL freeze); the fifth adds the BIST and correction unit clock gates. The outline is the frozen one: die 1,587.84 x 1,134.00 um (1.8006 mm2), core 1,547.52 x 1,103.76 um. The block is one level, so its own timing is its flat timing.
 
 ## Targets and results
+
+The signed-off figures are release 1.1's (run R12, commit 0e747b0). R13's figures follow in the second table; they are not signed off.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -18,7 +20,7 @@ The RTL was frozen at commit 145b9c9 and changed after freeze in commit 0895030,
 | die area | at most 1,800,611 um2 (frozen outline) | 1,800,611 um2 | R12 |
 | cycles per pass (±0.65 ms span) | at most 90 | 88.70 (444,209 cycles, 5,008 passes) | R12 bench |
 | bench runs | all pass | 12 of 12; gate-level, 24 of 24 runs on both netlists | R12 |
-| mutants | caught | 93.3% of the draw (28 of 30, two more proved equivalent), 95% of the control draw; three survivors argued equivalent (below) | R12 |
+| mutants | caught | 93.3% of the draw (28 of 30, two more proved equivalent), 95% of the control draw; three survivors argued equivalent (`runs/r12_release.rst`) | R12 |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | R12 |
 | combiner latency | at most 9 cycles | 4 cycles | `make own-checks`, R12 |
 | placed cells | about 31,000 (statement of work); 48,272 planned at F = 1 (specification, from R06) | 49,155 placed (37,172 logic, 6,024 flops, 5,959 buffers); 51,817 in the final database (signoff counts 51,955 placed cells, the antenna diodes included) | R12 |
@@ -31,58 +33,56 @@ The RTL was frozen at commit 145b9c9 and changed after freeze in commit 0895030,
 | netlist against RTL | proved | every output and all 6,097 registers' next states, clocks and resets proved; no random runs | R12 |
 | signoff | SIGNOFF PASS | SIGNOFF PASS (29 passed); with `--release`, SIGNOFF PASS (31 passed) | R12; release run of 16c6244 |
 
+| R13 figure (commit 4057daa, not signed off) | measured | against release 1.1 |
+|---|---|---|
+| power on the workload | 74.84 mW (sign-off's power check; the goal of at most 80 mW passes) | 94.10 mW |
+| clock network power | 13.06 mW (sign-off's `clock_power_mw`) | 29.86 mW |
+| energy of the ±0.65 ms search | 0.240 mJ (74.84 mW for 444,209 cycles, 3.213 ms) | 0.302 mJ |
+| setup, slow corner, `func` | +0.085 ns after one ECO round (sign-off) | +0.004 ns |
+| hold, both corners | +0.026 ns (sign-off) | +0.023 ns |
+| electrical limits, DRC, LVS, antennas | pass (sign-off) | pass |
+| clock pin slew at typical | 508.56 ps at worst, 4,014 of 6,024 pins over 150 ps (sign-off `clocks`, FAIL) | 84.4 ps |
+| clock skew, insertion (slow) | 0.596 ns, 2.316 ns (sign-off) | 0.519 ns, 2.056 ns |
+| clock tree | 482 gate copies beside their flops, 738 tree buffers, no dummy loads (flow log) | 2,252 cells on the clock network, 456 dummy loads |
+| static drop | 1.52 mV (0.13%) | 1.42 mV (0.12%) |
+| cells, cell area | 51,219 placed, 815,825 um2 | 51,955, 871,790 um2 |
+| cycles per pass | 88.70 | 88.70 |
+| netlist against RTL, equivalence, gate-level | all proved and passed (sign-off `rtl`, `equiv`, `gatesim` 24 of 24) | the same |
+| mutants, coverage | 90.0% of the draw and 100% of the control draw by the locked bench (28 of 30 with the second benches); 99.7% of lines and branches | 93.3%, 95%; 99.7% |
+| sign-off | SIGNOFF FAIL: 28 passed, `clocks` and `rebuilt` failed | SIGNOFF PASS |
+
 ## Closed and open
 
 Closed:
-- Specification, interface, design review (with the readings of both changes after freeze) and integration notes (`doc/`).
-- Bit-exact reference model and fifteen generated cases (`model/`, `tests/cases/`), with a full-scale metric case.
-- Full RTL with `COMBINER_LANES` = 1, frozen at 145b9c9 and changed at 0895030, 45b63a3 and 2e75ddc, with the changes proved equal to the first freeze at every output of the combiner, peak tracker and capture unit (`scripts/check_peak_equivalence.sh`, `scripts/check_capture_equivalence.sh`).
-- Self-checking bench, twelve runs, mutants and coverage in CI.
-- Flow from synthesis to GDS with the wire estimates at sign-off's corner capacitance factors, a buffer at each memory read-data pin, register cloning, scan stitching, the memory clocks on an early branch within 500 um of each memory, and an ECO on the routed database that repairs against each corner's extraction in up to two rounds.
-- Setup at the slow corner, hold, and the electrical limits at every corner.
-- The comparison of the final netlist with the RTL: a full proof, with no undecided point and so no random runs (R12, and on the synthesized netlist before the layout).
-- The release run: one `make signoff SIGNOFF_FLAGS=--record` of one commit (0e747b0) from an empty build folder, uninterrupted, in R12.
-- Hand-off views in the release (`views/`, below), held by sign-off's rebuilt check to the views that `make views` builds.
-- The project's own checks (`scripts/`), each seen to fail on a bad input by `make own-checks-bad`. In R12 all 21 pass: scan shift, four-state, floorplan, final utilization, the clock tree at each corner, clock slew at each corner and mode, the stage slack table, the cloned-register report, combiner latency, register merges, register copies, the proofs of the changes after freeze (peak tracker, capture unit), the views read back, and TopMetal2.
-- The stage slack table no longer reads a path end after a later timing query, which had crashed OpenSTA at random in one bad case; on R11's database each of its four cases ran ten times at 8 threads without a crash (`runs/r12_release.rst`).
-- CI time: `make ci` now runs the function checks beside the flow through placement. A clean-clone trial of f62b163 on an otherwise idle machine passed in 797 s (13.3 min; `runs/excerpts/ci_trial_f62b163.txt`), inside the aim of 20 min; one of c139911 took 881 s with sign-off's DRC of R12 beside it on 4 cores (`runs/excerpts/ci_trial_c139911.txt`).
+- Specification, interface, design review with the readings of each change after freeze, and integration notes for release 1.1 (`doc/`).
+- Bit-exact reference model and fifteen generated cases (`model/`, `tests/cases/`).
+- Full RTL with `COMBINER_LANES` = 1, frozen at 145b9c9 and changed five times after freeze, each change proved equal to the earlier units at their outputs by an own check (`scripts/check_peak_equivalence.sh`, `scripts/check_capture_equivalence.sh`, `scripts/check_unit_gate_equivalence.sh`).
+- The locked self-checking bench (twelve runs), two second benches under sign-off's `[[extra_bench]]` for the design review's power findings (`tb/consett_sync_events_tb.sv`) and the correction unit's reset (`tests/own/correction_reset_tb.sv`), mutants and coverage in CI.
+- Flow from synthesis to GDS, with the clock tree designed by level (buffer list, no dummy loads, clock gates copied beside their flops) and an ECO on the routed database that repairs against each corner's extraction, measures its last round and fails when that misses.
+- The power recovery's two unit clock gates and clock tree, measured at 74.8 mW in R13 against 94.1 mW.
+- The project's own checks, each seen to fail on its bad input by `make own-checks-bad`, with the power breakdown by kind, unit, clock tree level and clock gate (`scripts/report_power.py`) among them.
+- The netlist and GDS are out of the repository; `make views` builds them and `views/SHA256SUMS` holds them.
+- Release 1.1 (run R12, SIGNOFF PASS, release bars passed; `runs/releases.rst`).
 
 Open and known weaknesses:
-- Setup margin: +0.004 ns at the slow corner after the ECO's second round. It passes; it is thinner than R11's +0.040 ns on the old RTL, since the layout of the changed netlist is a new one.
-- The ECO measures timing before each round and not after its last one, so when the second round runs the flow does not itself report the result; in R12 the second round's result was read by sign-off (+0.004 ns) and, on the same database, by the flow's extraction run by hand (+0.004 ns, met).
-- A weakness of sign-off's `rtl` check, no longer met by this design: its random runs, made only for an undecided point, start each register copy that the flow makes at placement from a random state of its own, apart from its original. Up to R11 one point was undecided (`u_capture.held_last[12]`), and those runs found 447 differences in cycle 0 at the correlator's partial sums behind the copied tap registers, while the registers item proved every copy equal; on a copy of R09's routed database with the copies folded back, the same check passed. `scripts/check_clone_copies.tcl` stays in the own checks.
-- Mutant survivors, each argued equivalent: bit 30 of the peak table's held copy and bit 18 of a best metric's read-back are always 0, since every metric is below 2^17 (specification, arithmetic); and the correction unit's `reading` flop loads 0 at the first clock edge inside any reset, before any request can act.
-- Bench time: 43 s in R12's sign-off run (41 s in the release bars' run; 40 s and 42 s in the CI trials of c139911 and f62b163, the second on an idle machine), against the aim of 40 s; the three long runs are each a full-size search that a check needs.
+- Release 1.2 is not made. R13's layout failed sign-off's clock slew limit at the typical corner behind the clock gates. The flow now drives each gate's flops through one `sg13g2_buf_4` (commit 46d5bac), which met the limit at the clock tree stage (trial e, worst 127 ps) but has not been routed to sign-off. This departs from the plan's "no buffer level below a clock gate" (design review, DR-17), and the amendment has not had an independent reading.
+- `rebuilt` fails in any run of a new layout until that layout's views are committed, so the release needs a build, a views commit, and then the release run of that commit or the release bars on the same build.
+- The BIST gate's enable takes `bist_en` from its port through an OR gate; it was the worst endpoint after the clock tree in R13 (+0.010 ns with the placement estimate), and the ECO met it.
+- `bist_dout` now holds its value while BIST is off, where it used to follow the memories; the interface description defines it only for requests that reach the memories with `A_BIST_EN` high.
+- Mutant survivors: `select_done` without its reset in the correction unit survives the locked bench, which is what counts at a release, and is caught by `correction_reset_tb`; bit 30 of the peak table's held copy and bit 18 of a best metric's read-back are always 0, since every metric is below 2^17 (specification, arithmetic).
+- Wording left open by the readings: the cycle from which BIST requests take effect (RV-21), how soon a start is taken after `bist_en` falls, and whether the beat at P - 4 counts in `SAMPLE_COUNT` when the second capture begins. The second bench accepts either reading where the specification is silent.
+- Bench time: 50 s in R13's sign-off run against the aim of 40 s; the second benches add about 15 s to every mutant run.
 - Cell count: the statement of work's estimate of 31,000 is below the specification's planned size at F = 1 (specification, planned size).
+- A weakness of sign-off's `rtl` check, not met by this design: its random runs, made only for an undecided point, would start each register copy from a random state apart from its original. No point is undecided, and `scripts/check_clone_copies.tcl`, which also follows the clock gate copies, stays in the own checks.
 - Icarus cannot parse the RTL's struct functions, so the four-state check runs on the RTL as Yosys elaborates it and on the netlist.
 
 ## Hand-off views
 
-`views/` holds the released views of R12's layout: the abstract `consett_sync.lef`, the timing models `consett_sync_slow.lib` and `consett_sync_fast.lib`, the constraints of each mode `consett_sync_func.sdc` and `consett_sync_shift.sdc`, the final netlist `consett_sync.v.gz` and the layout `consett_sync.gds.gz`, both compressed with `gzip -n -9`, and `SHA256SUMS` with the SHA-256 of each plain view. Each text view's first line says that `make views` generated it. The GDS is the ECO's GDS with the write dates of its records set to zero (`scripts/clear_gds_dates.py`), so that a rebuild of the same layout gives the same file. After the flow (`make final eco`), `make views` rebuilds them into `build/flow/views` and `make views-commit` copies them into `views/`. Sign-off's rebuilt check holds each committed file to the one just built, byte for byte (Liberty figures within 1%, and the checksums hold the Liberty to the same bytes). To check the files by hand: `cd views && sha256sum -c --ignore-missing SHA256SUMS` for the plain files, and `zcat consett_sync.gds.gz | sha256sum` (likewise the netlist) against the file's line. The parasitics are not committed; `make views` writes them for each corner. `doc/integration.rst` describes each view.
-
-## Release 1.1
-
-Release 1.1 is the commit that carries this section (tag `v1.1`). Its figures rest on run R12, one `make signoff SIGNOFF_FLAGS=--record` of commit 0e747b0 from an empty build folder, whose `signoff` run ended:
-
-    SIGNOFF PASS consett_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-Commit 16c6244 adds to 0e747b0 the views in `views/` with their `[[rebuilt]]` entries (7a19fa6), R12's renewed `runs/signoff.csv`, and documents and excerpts. `signoff run signoff/consett_sync.toml --release` of 16c6244 ran in a clean clone on a copy of the working build's flow folder, whose databases are bit for bit R12's, after `make views` had rebuilt the views there from the final database (`runs/excerpts/r12_release_bars.txt`):
-
-    SIGNOFF PASS consett_sync: 31 passed; not applicable: frozen, levels, faults
-
-Its rebuilt check held all 8 committed view files to the rebuilt ones, and its record check held its figures to R12's. A first release run of 7a19fa6, on the same build but held to R11's `runs/signoff.csv`, failed only its record check (excepted endpoints 4,666 against R11's 4,674), before R12's `--record` renewed the file. The release commit differs from 16c6244 by documents, the run record and its excerpts. The GDS in `views/` has the SHA-256 cb11b38d7dbd24c3e0df20eaf53a8a2a7181fa21b824054de2d99e5ef1f49081 unpacked, and the netlist c99a36e08cc182893644611e3fe29e15e54bee5abc1754cb8f7684e55b41c0be (`views/SHA256SUMS`).
-
-## Release 1.0
-
-Release 1.0 (tag `v1.0`, commit 8b5334f; the tag marked 7fd311b, e457067 and db1fd18, the releases on runs R08, R09 and R10, before it) rests on run R11, one `make signoff SIGNOFF_FLAGS=--record` of commit ac46623 from an empty build folder, whose `signoff` run ended:
-
-    SIGNOFF OPEN consett_sync (not signed off): 28 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults, record
-
-Release 1.0 is not signed off: the `rtl` check's random runs stayed open as a fault of the tool, with `scripts/check_clone_copies.tcl` standing in, and `signoff run signoff/consett_sync.toml --release` was not run. It carries no views. Its stage slack script could crash OpenSTA at random, since it read a path end after a later timing query; where that happens in the bad case `stage_slack_unmatched`, `make own-checks-bad` and so `make signoff` fail. Release 1.1 removes the cause.
+`views/` holds release 1.1's views of R12's layout: the abstract `consett_sync.lef`, the timing models `consett_sync_slow.lib` and `consett_sync_fast.lib`, the constraints of each mode `consett_sync_func.sdc` and `consett_sync_shift.sdc`, and `SHA256SUMS` with the SHA-256 of every view, the netlist `consett_sync.v` and the layout `consett_sync.gds` included. The netlist and GDS are not committed: after the flow (`make final eco`), `make views` builds all the views into `build/flow/views`, the parasitics of each corner too, and `make views-commit` copies the committed ones into `views/`. Each text view's first line says that `make views` generated it, and the GDS is the ECO's GDS with the write dates of its records set to zero (`scripts/clear_gds_dates.py`), so that a rebuild of the same layout gives the same bytes. Sign-off's rebuilt check holds each committed view and `SHA256SUMS` to the ones just built, so the built netlist and GDS are held to their committed checksums byte for byte. To check by hand after `make views`: `cd build/flow/views && sha256sum -c ../../../views/SHA256SUMS`. `doc/integration.rst` describes each view.
 
 ## Building
 
-The project needs the tools installed on its machine: OpenROAD-flow-scripts, Yosys with SBY and Yices, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU gzip, the IHP SG13G2 kit under `$PDK_ROOT`, and the sign-off command `signoff`, which judges every result. Only a `signoff` run that ends in SIGNOFF PASS signs the block off.
+The project needs the tools installed on its machine: OpenROAD-flow-scripts, Yosys with SBY and Yices, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit under `$PDK_ROOT`, and the sign-off command `signoff`, which judges every result. Only a `signoff` run that ends in SIGNOFF PASS signs the block off.
 
 | command | what it does |
 |---|---|
@@ -92,7 +92,7 @@ The project needs the tools installed on its machine: OpenROAD-flow-scripts, Yos
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place` | the flow through placement, in `build/flow` |
 | `make cts`, `make route`, `make final` | clock tree, routing and GDS |
-| `make eco`, `make views`, `make views-commit` | the ECO on the routed database (redone only when that database or the ECO's scripts change), the hand-off views from its result, and their copy into `views/` |
+| `make eco`, `make views`, `make views-commit` | the ECO on the routed database (redone only when that database or the ECO's scripts change; it fails when its final database misses setup, hold or the electrical limits), the hand-off views from its result, and their copy into `views/` |
 | `make own-checks`, `make own-checks-bad` | the project's own checks on the final database, and each on its bad input |
 
-Runs and their records are in `runs/` (`runs/runs.rst`). `runs/signoff.csv` is written by `signoff run ... --record` (R12), and later runs are held to it. Items that `signoff` judges and that stay open are listed with their figure and cause in `signoff/pending`; since R12 there are none, and the file is gone.
+Runs and their records are in `runs/` (`runs/runs.rst`), and the releases before 1.2 in `runs/releases.rst`. `runs/signoff.csv` is written by `signoff run ... --record` (R12), and later runs are held to it. Items that `signoff` judges and that stay open would be listed in `signoff/pending`; release 1.1 has none, and the file is absent.
