@@ -77,11 +77,98 @@ Every other check passed: setup +0.085 ns at the slow corner in ``func`` (+0.955
 Power
 -----
 
-Sign-off's power check on R13's layout gives {POWER} mW on the workload, against 94.10 mW on R12's (typical corner, the workload's activity; ``excerpts/r13_power_breakdown.txt`` and ``excerpts/r12_power_breakdown.txt``, both from the own check ``power_breakdown``):
+Sign-off's power check on R13's layout gives 74.84 mW on the workload, against 94.10 mW on R12's (typical corner, the workload's activity; ``excerpts/r13_power_breakdown.txt`` and ``excerpts/r12_power_breakdown.txt``, both from the own check ``power_breakdown``):
 
-{POWER_TABLE}
+.. list-table::
+   :header-rows: 1
 
-The search of the ±0.65 ms span takes {CYCLES} cycles in the workload, {SEARCH_MS} ms, so its energy is about {ENERGY} mJ against 0.30 mJ for release 1.1.
+   * - kind
+     - R12 cells
+     - R12 mW
+     - R13 cells
+     - R13 mW
+   * - clock buffers and inverters
+     - 2,252
+     - 29.60
+     - 695
+     - 9.97
+   * - flip-flops and latches
+     - 6,024
+     - 28.73
+     - 6,024
+     - 26.27
+   * - memories
+     - 5
+     - 17.88
+     - 5
+     - 17.88
+   * - clock gates
+     - 78
+     - 0.25
+     - 562
+     - 3.09
+   * - data buffers and inverters
+     - 10,870
+     - 7.79
+     - 11,186
+     - 7.70
+   * - other logic
+     - 28,746
+     - 9.84
+     - 28,773
+     - 9.95
+   * - total
+     - 
+     - 94.10
+     - 
+     - 74.84
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - R12 mW
+     - R13 mW
+   * - top level (the clock tree)
+     - 29.46
+     - 10.32
+   * - u_correlator
+     - 28.04
+     - 29.44
+   * - u_window
+     - 20.73
+     - 21.02
+   * - u_combiner
+     - 4.42
+     - 4.75
+   * - u_ref_store
+     - 3.95
+     - 3.96
+   * - u_peak
+     - 1.64
+     - 1.90
+   * - u_correction
+     - 1.57
+     - 0.10
+   * - u_regs
+     - 1.56
+     - 1.32
+   * - u_capture
+     - 0.94
+     - 0.92
+   * - u_bist
+     - 0.79
+     - 0.11
+   * - u_apb_bridge
+     - 0.62
+     - 0.62
+   * - u_sequencer
+     - 0.35
+     - 0.36
+
+The clock gates and their copies count in the units that hold them, so the correlator, window, combiner and peak tracker each carry their gates' 3.09 mW in all. The BIST and correction units fell from 2.36 to 0.21 mW with their unit gates, and the clock network, by sign-off's own figure, from 29.86 to 13.06 mW.
+
+The search of the ±0.65 ms span takes 444,209 cycles in the workload, 3.213 ms, so its energy is about 0.240 mJ against 0.30 mJ for release 1.1 (94.10 mW for the same 3.213 ms).
 
 The clock slew miss and its fix
 -------------------------------

@@ -14,21 +14,16 @@ The signed-off figures are release 1.1's (run R12, commit 0e747b0). R13's figure
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 7.233 ns | WNS +0.004 ns (signoff, `func`, slow corner); no endpoint misses | R12 |
+| core clock, slow corner, 5% OCV | 7.233 ns | WNS +0.004 ns (signoff, `func`) | R12 |
 | hold, both corners, both modes | no negative slack | +0.023 ns (signoff) | R12 |
 | electrical limits | slew, capacitance and fanout within Liberty and SDC | all pins within, both corners, both modes (signoff) | R12 |
 | die area | at most 1,800,611 um2 (frozen outline) | 1,800,611 um2 | R12 |
 | cycles per pass (±0.65 ms span) | at most 90 | 88.70 (444,209 cycles, 5,008 passes) | R12 bench |
 | bench runs | all pass | 12 of 12; gate-level, 24 of 24 runs on both netlists | R12 |
-| mutants | caught | 93.3% of the draw (28 of 30, two more proved equivalent), 95% of the control draw; three survivors argued equivalent (`runs/r12_release.rst`) | R12 |
+| mutants | caught | 93.3% of the draw, 95% of the control draw (`runs/r12_release.rst`) | R12 |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | R12 |
 | combiner latency | at most 9 cycles | 4 cycles | `make own-checks`, R12 |
-| placed cells | about 31,000 (statement of work); 48,272 planned at F = 1 (specification, from R06) | 49,155 placed (37,172 logic, 6,024 flops, 5,959 buffers); 51,817 in the final database (signoff counts 51,955 placed cells, the antenna diodes included) | R12 |
-| starting utilization | 56% | 57.1% by the floorplan check (within its 3 points); 56.1% at the freeze | R12; R06 (same outline) |
-| memory clock lead, slow / fast | about 0.7 / 0.3 ns (own check: within 30%) | 0.706-0.776 / 0.312-0.351 ns | R12, flow extraction |
-| clock skew, slow / fast | (no limit) | 0.530 / 0.228 ns, insertion 2.099 / 0.968 ns mean (flow extraction); 0.519 ns (signoff) | R12 |
-| scan | four balanced chains | 1,506, 1,506, 1,506 and 1,505 flops, lockup latch on chain 2 | R12 |
-| TopMetal2 | no shape | 0 shapes; no TopMetal2 spacing pair | `make own-checks`, R12 |
+| placed cells | about 31,000 (statement of work); 48,272 planned at F = 1 (specification) | 51,955 (signoff, antenna diodes included) | R12 |
 | power, static drop | drop within 3% | 94.1 mW on the workload; drop 1.42 mV (0.12%) at the worst rail | R12 |
 | netlist against RTL | proved | every output and all 6,097 registers' next states, clocks and resets proved; no random runs | R12 |
 | signoff | SIGNOFF PASS | SIGNOFF PASS (29 passed); with `--release`, SIGNOFF PASS (31 passed) | R12; release run of 16c6244 |
@@ -43,13 +38,41 @@ The signed-off figures are release 1.1's (run R12, commit 0e747b0). R13's figure
 | electrical limits, DRC, LVS, antennas | pass (sign-off) | pass |
 | clock pin slew at typical | 508.56 ps at worst, 4,014 of 6,024 pins over 150 ps (sign-off `clocks`, FAIL) | 84.4 ps |
 | clock skew, insertion (slow) | 0.596 ns, 2.316 ns (sign-off) | 0.519 ns, 2.056 ns |
-| clock tree | 482 gate copies beside their flops, 738 tree buffers, no dummy loads (flow log) | 2,252 cells on the clock network, 456 dummy loads |
 | static drop | 1.52 mV (0.13%) | 1.42 mV (0.12%) |
-| cells, cell area | 51,219 placed, 815,825 um2 | 51,955, 871,790 um2 |
+| placed cells, cell area | 51,219, 815,825 um2 | 51,955, 871,790 um2 |
 | cycles per pass | 88.70 | 88.70 |
 | netlist against RTL, equivalence, gate-level | all proved and passed (sign-off `rtl`, `equiv`, `gatesim` 24 of 24) | the same |
 | mutants, coverage | 90.0% of the draw and 100% of the control draw by the locked bench (28 of 30 with the second benches); 99.7% of lines and branches | 93.3%, 95%; 99.7% |
 | sign-off | SIGNOFF FAIL: 28 passed, `clocks` and `rebuilt` failed | SIGNOFF PASS |
+
+## Power
+
+Sign-off's power check, typical corner, with the workload's activity (one beat a cycle, so the figure is the search's), summed by the own check `power_breakdown` (`runs/excerpts/r12_power_breakdown.txt`, `runs/excerpts/r13_power_breakdown.txt`). The clock gates count in the units that hold them.
+
+| kind | release 1.1 (R12) | R13 |
+|---|---|---|
+| clock buffers and inverters | 29.60 mW (2,252 cells) | 9.97 mW (695 cells) |
+| flip-flops and latches | 28.73 mW (6,024 cells) | 26.27 mW (6,024 cells) |
+| memories | 17.88 mW (5 cells) | 17.88 mW (5 cells) |
+| clock gates | 0.25 mW (78 cells) | 3.09 mW (562 cells) |
+| data buffers and inverters | 7.79 mW (10,870 cells) | 7.70 mW (11,186 cells) |
+| other logic | 9.84 mW (28,746 cells) | 9.95 mW (28,773 cells) |
+| total | 94.10 mW | 74.84 mW |
+
+| unit | release 1.1 (R12) | R13 |
+|---|---|---|
+| top level (the clock tree) | 29.46 mW | 10.32 mW |
+| u_correlator | 28.04 mW | 29.44 mW |
+| u_window | 20.73 mW | 21.02 mW |
+| u_combiner | 4.42 mW | 4.75 mW |
+| u_ref_store | 3.95 mW | 3.96 mW |
+| u_peak | 1.64 mW | 1.90 mW |
+| u_correction | 1.57 mW | 0.10 mW |
+| u_regs | 1.56 mW | 1.32 mW |
+| u_capture | 0.94 mW | 0.92 mW |
+| u_bist | 0.79 mW | 0.11 mW |
+| u_apb_bridge | 0.62 mW | 0.62 mW |
+| u_sequencer | 0.35 mW | 0.36 mW |
 
 ## Closed and open
 
