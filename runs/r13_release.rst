@@ -54,7 +54,7 @@ R13d's ECO left -0.031 ns after its second round, and ``make eco`` failed as it 
 Sign-off of R13
 ---------------
 
-R13's make signoff ran from 03:58 to {END} UTC; sign-off itself from 05:57 to 07:19 (DRC 85 minutes, with trial e routing beside it). ``excerpts/r13_signoff.txt``:
+R13's make signoff ran from 03:58 to 07:49 (``=== done 07:49:46 status 2``) UTC; sign-off itself from 05:57 to 07:19 (DRC 85 minutes, with trial e routing beside it). ``excerpts/r13_signoff.txt``:
 
 .. code-block:: text
 
@@ -72,7 +72,7 @@ R13's make signoff ran from 03:58 to {END} UTC; sign-off itself from 05:57 to 07
 
 Every other check passed: setup +0.085 ns at the slow corner in ``func`` (+0.955 ns in ``shift``), hold +0.026 ns, the electrical limits at every corner, DRC, LVS, antennas, the grid and static drop (1.52 mV, 0.13%), equivalence, the netlist proved against the RTL (6 of 6 items), gate-level simulation (24 of 24 runs), crossings, the bench, coverage (99.7% of lines and branches) and mutants (90.0% of the draw and 100% of the control draw by the locked bench; the survivors are ``select_done`` without its reset, which ``correction_reset_tb`` catches, and the two metric bits that are always 0). The goal of at most 80 mW passed. ``rebuilt`` failed because the commit carries release 1.1's views, which any new layout differs from; R12 had no ``[[rebuilt]]`` entry when it ran, so it did not meet this.
 
-{OWN}
+``make own-checks`` then passed all 23 own checks (``excerpts/r13_own_checks.txt``), the power breakdown and the unit gate proof among them. ``make own-checks-bad`` failed three of its 22 bad cases: ``four_state_rtl``, ``unit_gate_record`` and ``unit_gate_bist`` did not fail with their expected lines, because their patches, written against the gates of commit 57a0df2, no longer applied after 4057daa added the reset term to both enables. The patches were rewritten for the current RTL (commit 43037ef), and each of the three checks then failed with its expected line on its bad input (``FAIL corr_valid is unknown``, ``FAIL correction: FAIL`` with a counterexample at step 33, ``FAIL bist: FAIL`` at step 4); the other 19 failed as expected in R13. ``make signoff`` exited 2.
 
 Power
 -----

@@ -89,6 +89,8 @@ Closed:
 
 Open and known weaknesses:
 - Release 1.2 is not made. R13's layout failed sign-off's clock slew limit at the typical corner behind the clock gates. The flow now drives each gate's flops through one `sg13g2_buf_4` (commit 46d5bac), which met the limit at the clock tree stage (trial e, worst 127 ps) but has not been routed to sign-off. This departs from the plan's "no buffer level below a clock gate" (design review, DR-17), and the amendment has not had an independent reading.
+- In R13 all 23 own checks passed, and `make own-checks-bad` failed three of its 22 bad cases (`four_state_rtl`, `unit_gate_record`, `unit_gate_bist`) because their patches no longer applied after the gates' reset term was added; the patches were rewritten and each check then failed on its bad input, outside a full run (`runs/r13_release.rst`).
+- The project's own clock slew checks hold every clock pin to its Liberty limit, and the flow has no check against sign-off's 150 ps at the typical corner before sign-off, so R13's slew miss showed only there.
 - `rebuilt` fails in any run of a new layout until that layout's views are committed, so the release needs a build, a views commit, and then the release run of that commit or the release bars on the same build.
 - The BIST gate's enable takes `bist_en` from its port through an OR gate; it was the worst endpoint after the clock tree in R13 (+0.010 ns with the placement estimate), and the ECO met it.
 - `bist_dout` now holds its value while BIST is off, where it used to follow the memories; the interface description defines it only for requests that reach the memories with `A_BIST_EN` high.
