@@ -72,4 +72,4 @@ Insertion and skew are the flops' clock arrivals at each corner from ``scripts/c
 
 In trial a, the skew grew, and its tail was the gated flops: their arrivals spread from 2.452 to 3.014 ns against 2.320 to 2.635 ns for the flops on the tree's own leaves, and the latest were behind copies whose 8 sinks lay up to 637 um apart (``u_window/u_slot_gate``), driven by the gate's single strength. Trials b and c bounded a gate's sinks to a half-perimeter of 120 um. That left 1,287 gates, which cost 1.7 mW more, and loaded every enable with two or three times as many gate pins, so that repair started from -2.1 ns with a gate enable as the worst endpoint. The bound was set to 400 um, which splits only the widest group. Buffers 200 um apart in place of 100 took the tree from 11 or 12 levels to 7 or 8, and the insertion delay from 2.60 to 2.28 ns, with the same power. The repair after the tree reached +0.079 ns there, against +0.246 ns in trial a. Trials a and d kept the memories' lead within its band, 0.66 to 0.73 ns slow and 0.28 to 0.31 ns fast in trial a, 0.65 to 0.80 ns slow and 0.27 to 0.33 ns fast in trial d.
 
-Trials a and d were both taken to sign-off with the unit gates of the RTL (R13 and R13d, below), from two commits that differ only in ``CTS_BUF_DISTANCE``, since the routed timing and not the tree stage decides between them.
+Trials a and d were both built in full with the unit gates of the RTL, as R13 and R13d (``r13_release.rst``), from two commits that differ only in ``CTS_BUF_DISTANCE``, since the routed timing and not the tree stage decides between them. R13 met timing after one ECO round and R13d missed by 0.031 ns after two. Sign-off then showed that every tree here leaves the gated flops over its clock slew limit at the typical corner, which the tree stage did not measure (trial e in ``r13_release.rst``).
