@@ -1,7 +1,7 @@
 R13 Release attempt: power recovery, two make signoff runs from empty build folders
 =====================================================================================
 
-The first layout of the power recovery: the clock tree of trials a and d (``r13_clock_tree.rst``) and the two unit clock gates of the RTL (specification, RTL freeze), each built by ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder, 8 threads and an empty HOME. R13 is commit 4057daa (buffers 100 um apart, trial a), R13d is commit 2a39f9f, which differs only in ``CTS_BUF_DISTANCE = 200`` (trial d). Both started at 03:58 UTC and shared the machine, together with two CI trials at low priority.
+The first layout of the power recovery: the clock tree of trials a and d (``r13_clock_tree.rst``) and the two unit clock gates of the RTL (specification, RTL freeze), each built by ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder, 8 threads and an empty HOME. R13 is commit 4057daa (buffers 100 um apart, trial a), R13d is commit 2a39f9f, which is 4057daa with ``CTS_BUF_DISTANCE = 200`` (trial d) and is not kept on the main line. Both started at 03:58 UTC and shared the machine, together with two CI trials at low priority.
 
 Before the layout
 -----------------

@@ -147,7 +147,7 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
      - 815,825
      - r13_release
    * - R13d
-     - 4057daa, flow 2a39f9f (R13's with buffers 200 um apart)
+     - 4057daa, flow 2a39f9f (R13's with buffers 200 um apart; not on the main line)
      - one ``make signoff`` from an empty build folder, stopped by ``make eco``: the ECO left -0.031 ns after two rounds
      - -0.031 (flow extraction)
      - -0.031 (flow extraction)
