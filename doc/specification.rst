@@ -272,7 +272,7 @@ The own check ``unit_gate_equivalence`` holds each gated unit to the unit at com
 
 Function, throughput and cycle timing at the ports are unchanged, apart from ``bist_dout`` where the BIST section leaves it undefined. The sign-off comparison of the synthesized netlist of commit 57a0df2 with its RTL proved all 133 outputs and all 5,965 registers' next states, clocks and resets, with no point left undecided. Sign-off's bench check of that commit passed all twelve runs.
 
-Sign-off's mutants check of commit 57a0df2 caught 27 of 30 drawn mutants and 20 of 20 control ones. Of its three survivors, one is new: ``select_done`` without its reset. With the correction unit's clock stopped at idle, a register that misses its reset keeps its value into the next search, and no run of the bench caught it. The bench ``correction_reset_tb`` resets the core in each of the 48 cycles before a record, which spans the correction unit's whole run, and checks the record of a search after each reset. With it the mutants check caught that mutant, 28 of 30 in all, and the two survivors left are the two that the CI trial of commit f62b163 also left. A release counts only the project's own bench, so there the figure stays at 27 of 30.
+Sign-off's mutants check of commit 57a0df2 caught 27 of 30 drawn mutants and 20 of 20 control ones. Of its three survivors, one is new: ``select_done`` without its reset. With the correction unit's clock stopped at idle, a register that misses its reset keeps its value into the next search, and no run of the bench caught it. The bench ``correction_reset_tb`` resets the core in each of the 48 cycles before a record, which spans the correction unit's whole run, and checks the record of a search after each reset. With it the mutants check caught that mutant, 28 of 30 in all, and the two survivors left are the two that the CI trial of commit f62b163 also left. A release counts only the project's own bench, so there the figure stays at 27 of 30. Since the gates also open during the core reset, ``select_done`` takes 0 at the first clock edge of any reset, when the phase is held idle, so the mutant without its reset differs only for a reset shorter than one cycle, and R13's mutants check lists it as a survivor again.
 
 The RTL is frozen at the commit that carries this paragraph.
 

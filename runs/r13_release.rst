@@ -70,7 +70,7 @@ R13's make signoff ran from 03:58 to 07:49 (``=== done 07:49:46 status 2``) UTC;
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF FAIL consett_sync (not signed off): 28 passed; failed: clocks, rebuilt; not applicable: frozen, levels, faults, record
 
-Every other check passed: setup +0.085 ns at the slow corner in ``func`` (+0.955 ns in ``shift``), hold +0.026 ns, the electrical limits at every corner, DRC, LVS, antennas, the grid and static drop (1.52 mV, 0.13%), equivalence, the netlist proved against the RTL (6 of 6 items), gate-level simulation (24 of 24 runs), crossings, the bench, coverage (99.7% of lines and branches) and mutants (90.0% of the draw and 100% of the control draw by the locked bench; the survivors are ``select_done`` without its reset, which ``correction_reset_tb`` catches, and the two metric bits that are always 0). The goal of at most 80 mW passed. ``rebuilt`` failed because the commit carries release 1.1's views, which any new layout differs from; R12 had no ``[[rebuilt]]`` entry when it ran, so it did not meet this.
+Every other check passed: setup +0.085 ns at the slow corner in ``func`` (+0.955 ns in ``shift``), hold +0.026 ns, the electrical limits at every corner, DRC, LVS, antennas, the grid and static drop (1.52 mV, 0.13%), equivalence, the netlist proved against the RTL (6 of 6 items), gate-level simulation (24 of 24 runs), crossings, the bench, coverage (99.7% of lines and branches) and mutants (90.0% of the draw and 100% of the control draw by the locked bench; the survivors are ``select_done`` without its reset and the two metric bits that are always 0; since 4057daa opens the correction gate during reset, ``select_done`` takes 0 at the first clock edge of any reset with the phase held idle, so that mutant differs only for a reset shorter than one cycle and ``correction_reset_tb``, which caught it on commit 57a0df2, no longer can). The goal of at most 80 mW passed. ``rebuilt`` failed because the commit carries release 1.1's views, which any new layout differs from; R12 had no ``[[rebuilt]]`` entry when it ran, so it did not meet this.
 
 ``make own-checks`` then passed all 23 own checks (``excerpts/r13_own_checks.txt``), the power breakdown and the unit gate proof among them. ``make own-checks-bad`` failed three of its 22 bad cases: ``four_state_rtl``, ``unit_gate_record`` and ``unit_gate_bist`` did not fail with their expected lines, because their patches, written against the gates of commit 57a0df2, no longer applied after 4057daa added the reset term to both enables. The patches were rewritten for the current RTL (commit 43037ef), and each of the three checks then failed with its expected line on its bad input (``FAIL corr_valid is unknown``, ``FAIL correction: FAIL`` with a counterexample at step 33, ``FAIL bist: FAIL`` at step 4); the other 19 failed as expected in R13. ``make signoff`` exited 2.
 

@@ -42,7 +42,7 @@ The signed-off figures are release 1.1's (run R12, commit 0e747b0). R13's figure
 | placed cells, cell area | 51,219, 815,825 um2 | 51,955, 871,790 um2 |
 | cycles per pass | 88.70 | 88.70 |
 | netlist against RTL, equivalence, gate-level | all proved and passed (sign-off `rtl`, `equiv`, `gatesim` 24 of 24) | the same |
-| mutants, coverage | 90.0% of the draw and 100% of the control draw by the locked bench (28 of 30 with the second benches); 99.7% of lines and branches | 93.3%, 95%; 99.7% |
+| mutants, coverage | 90.0% of the draw and 100% of the control draw (27 and 20 caught, three survivors); 99.7% of lines and branches | 93.3%, 95%; 99.7% |
 | sign-off | SIGNOFF FAIL: 28 passed, `clocks` and `rebuilt` failed | SIGNOFF PASS |
 
 ## Power
@@ -94,7 +94,7 @@ Open and known weaknesses:
 - `rebuilt` fails in any run of a new layout until that layout's views are committed, so the release needs a build, a views commit, and then the release run of that commit or the release bars on the same build.
 - The BIST gate's enable takes `bist_en` from its port through an OR gate; it was the worst endpoint after the clock tree in R13 (+0.010 ns with the placement estimate), and the ECO met it.
 - `bist_dout` now holds its value while BIST is off, where it used to follow the memories; the interface description defines it only for requests that reach the memories with `A_BIST_EN` high.
-- Mutant survivors: `select_done` without its reset in the correction unit survives the locked bench, which is what counts at a release, and is caught by `correction_reset_tb`; bit 30 of the peak table's held copy and bit 18 of a best metric's read-back are always 0, since every metric is below 2^17 (specification, arithmetic).
+- Mutant survivors in R13: `select_done` without its reset in the correction unit, which no run can catch since the gate opens during reset and `select_done` then takes 0 at the first clock edge of any reset, with the phase held idle (it differs only for a reset shorter than one cycle, against the specification's 29); bit 30 of the peak table's held copy and bit 18 of a best metric's read-back are always 0, since every metric is below 2^17 (specification, arithmetic).
 - Wording left open by the readings: the cycle from which BIST requests take effect (RV-21), how soon a start is taken after `bist_en` falls, and whether the beat at P - 4 counts in `SAMPLE_COUNT` when the second capture begins. The second bench accepts either reading where the specification is silent.
 - Bench time: 50 s in R13's sign-off run against the aim of 40 s; the second benches add about 15 s to every mutant run.
 - Cell count: the statement of work's estimate of 31,000 is below the specification's planned size at F = 1 (specification, planned size).
