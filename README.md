@@ -80,6 +80,7 @@ Closed:
 - Specification, interface, design review with the readings of each change after freeze, and integration notes for release 1.1 (`doc/`).
 - Bit-exact reference model and fifteen generated cases (`model/`, `tests/cases/`).
 - Full RTL with `COMBINER_LANES` = 1, frozen at 145b9c9 and changed five times after freeze, each change proved equal to the earlier units at their outputs by an own check (`scripts/check_peak_equivalence.sh`, `scripts/check_capture_equivalence.sh`, `scripts/check_unit_gate_equivalence.sh`).
+- CI (`make ci`): a clean-clone trial of commit 2f04bb9 passed in 1,105 s (18 min) with a routing run beside it (`runs/excerpts/ci_trial_2f04bb9.txt`), inside the aim of 20 min.
 - The locked self-checking bench (twelve runs), two second benches under sign-off's `[[extra_bench]]` for the design review's power findings (`tb/consett_sync_events_tb.sv`) and the correction unit's reset (`tests/own/correction_reset_tb.sv`), mutants and coverage in CI.
 - Flow from synthesis to GDS, with the clock tree designed by level (buffer list, no dummy loads, clock gates copied beside their flops) and an ECO on the routed database that repairs against each corner's extraction, measures its last round and fails when that misses.
 - The power recovery's two unit clock gates and clock tree, measured at 74.8 mW in R13 against 94.1 mW.
