@@ -196,7 +196,15 @@ The fix (commit 46d5bac) puts one ``sg13g2_buf_4`` beside each gate and copy, wh
      - 2.547, 0.555
      - 74.0
 
-The slew at the tree stage is the placement estimate at the typical corner, which on R13 read 4,146 pins over against sign-off's 4,014. Trial e was then routed from its tree database with the flow of commit 46d5bac (global route, detailed route, the GDS and the ECO, in a scratch work folder, not a ``make signoff``): global route read -0.27 ns (TNS -8.05 ns), the routed layout +0.032 ns with hold +0.024 ns and 5 electrical violations by the flow's extraction, and the first ECO round +0.081 ns with hold +0.027 ns and one electrical violation left{ROUND2}. On the routed database at the typical corner with the flow's nominal extraction, which is the capacitance sign-off takes at that corner, no clock pin is over 150 ps (worst 138 ps at ``u_peak/g_entry[10].best[11]``), where the same measurement on R13 read 509 ps. Sign-off has not been run on trial e.
+The slew at the tree stage is the placement estimate at the typical corner, which on R13 read 4,146 pins over against sign-off's 4,014. Trial e was then routed from its tree database with the flow of commit 46d5bac (global route, detailed route, the GDS and the ECO, in a scratch work folder, not a ``make signoff``): global route read -0.27 ns (TNS -8.05 ns), the routed layout +0.032 ns with hold +0.024 ns and 5 electrical violations by the flow's extraction, the first ECO round +0.081 ns with hold +0.027 ns and one electrical violation left, and the second round, measured by the ECO's new last extraction, met all three:
+
+.. code-block:: text
+
+   6_0_routed: worst setup slack 0.032 ns, TNS 0.000 ns, worst hold slack 0.024 ns, 5 electrical violations, missed
+   6_0_eco_1: worst setup slack 0.081 ns, TNS 0.000 ns, worst hold slack 0.027 ns, 1 electrical violations, missed
+   6_0_eco_2: worst setup slack 0.081 ns, TNS 0.000 ns, worst hold slack 0.026 ns, 0 electrical violations, met
+
+ On the routed database at the typical corner with the flow's nominal extraction, which is the capacitance sign-off takes at that corner, no clock pin is over 150 ps (worst 138 ps at ``u_peak/g_entry[10].best[11]``), where the same measurement on R13 read 509 ps. Sign-off has not been run on trial e.
 
 Not done
 --------

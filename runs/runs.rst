@@ -159,10 +159,10 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
    * - R13 trial e
      - 4057daa, R13's placed database; flow 46d5bac (one buffer below each clock gate)
      - clock tree stage, global and detailed route, GDS and the routed ECO in a scratch folder; no sign-off run
-     - +0.024 (tree stage), -0.27 (global route), +0.032 routed, +0.081 after ECO round 1 (flow extraction)
-     - -8.05 (global route)
-     - +0.031 (tree stage)
+     - +0.024 (tree stage), -0.27 (global route), +0.032 routed, +0.081 after two ECO rounds (flow extraction)
+     - 0.00 after the ECO (flow extraction)
+     - +0.026 after the ECO (flow extraction)
      - -
-     - -
+     - 0 (router)
      - not kept
      - r13_release

@@ -4,7 +4,7 @@ Consett-SYNC is the post-sleep resynchronization correlator of an NB-IoT/LTE-M m
 
 <img src="runs/img/r13_routed.png" width="360" alt="routed layout of run R13">
 
-**Status: release 1.1 is the signed-off release (SIGNOFF PASS, run R12); release 1.2, the power recovery, is not signed off yet.** Run R13, one `make signoff SIGNOFF_FLAGS=--record` of commit 4057daa from an empty build folder, built the power-recovery layout: 74.8 mW on the workload by sign-off's power check, against release 1.1's 94.1 mW, with setup, hold, electrical limits, DRC, LVS, equivalence, the netlist proved against the RTL and gate-level simulation passing. Its sign-off failed two checks: `clocks`, since the clock gates, each driving up to 8 flops directly, left 4,014 clock pins over sign-off's slew limit of 150 ps at the typical corner, and `rebuilt`, since the committed views are release 1.1's. The flow now puts one buffer below each gate, which removed every slew miss at the clock tree stage and on the routed layout of trial e (worst 138 ps, setup +0.081 ns after one ECO round by the flow's extraction); that flow has not yet been taken to sign-off. The figures, the cause and the fix are in `runs/r13_release.rst`.
+**Status: release 1.1 is the signed-off release (SIGNOFF PASS, run R12); release 1.2, the power recovery, is not signed off yet.** Run R13, one `make signoff SIGNOFF_FLAGS=--record` of commit 4057daa from an empty build folder, built the power-recovery layout: 74.8 mW on the workload by sign-off's power check, against release 1.1's 94.1 mW, with setup, hold, electrical limits, DRC, LVS, equivalence, the netlist proved against the RTL and gate-level simulation passing. Its sign-off failed two checks: `clocks`, since the clock gates, each driving up to 8 flops directly, left 4,014 clock pins over sign-off's slew limit of 150 ps at the typical corner, and `rebuilt`, since the committed views are release 1.1's. The flow now puts one buffer below each gate, which removed every slew miss at the clock tree stage and on the routed layout of trial e (worst 138 ps; setup +0.081 ns, hold +0.026 ns and no electrical violation after two ECO rounds, by the flow's extraction); that flow has not yet been taken to sign-off. The figures, the cause and the fix are in `runs/r13_release.rst`.
 
 The RTL was frozen at commit 145b9c9 and has been changed after freeze five times, each with its reason and its proof against the earlier units (specification, RTL freeze); the fifth adds the BIST and correction unit clock gates. The outline is the frozen one: die 1,587.84 x 1,134.00 um (1.8006 mm2), core 1,547.52 x 1,103.76 um. The block is one level, so its own timing is its flat timing.
 
