@@ -102,15 +102,6 @@ set_max_delay 7.0 -ignore_clock_latency -from $reset_ports
 # Removal is not checked, because assertion is asynchronous and release is synchronized
 set_false_path -hold -from $reset_ports
 
-# The synchronized presetn clears only the bridge's synchronizer in the core clock, and the rest
-# of the core's end of the handshake is cleared from its output. At the release the first stage
-# may go metastable while the second still loads its cleared value, as in any synchronizer.
-set apb_release [get_pins -of_objects [get_cells u_apb_bridge/u_apb_up_sync/*] -filter "name == RESET_B"]
-# The release reaches both stages within one core period, like the reset ports
-set_max_delay 7.0 -ignore_clock_latency -to $apb_release
-# Removal is not checked, because the second stage resolves the release
-set_false_path -hold -to $apb_release
-
 # CROSSINGS
 # The bridge holds a request's address, data and direction from its toggle until the
 # acknowledge, and the acknowledge's data until the next request, so the other side reads them

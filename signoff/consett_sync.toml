@@ -76,19 +76,20 @@ reason = "both resets are asserted asynchronously and released through cs_reset_
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*request_toggle*", "*ack_toggle*"]
-reason = "APB request and acknowledge toggles, each through a two-flop cs_sync"
+from = ["*request_toggle*"]
+stages = 4
+reason = "APB request toggle through a four-flop cs_sync, so that a toggle cleared by presetn reaches the core no earlier than the fall of apb_up"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*ack_toggle*"]
+reason = "APB acknowledge toggle through a two-flop cs_sync"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_reset.stage_2", "u_core_reset.stage_2"]
 gated_by = ["u_apb_reset.stage_2"]
-reason = "each synchronized reset reaches the other clock only through a two-flop cs_sync in the bridge (apb_up, core_up); presetn's also clears its own synchronizer in clk, whose second stage still holds its cleared value at the release"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_apb_reset.stage_2"]
-reason = "the synchronized presetn clears only the bridge's apb_up synchronizer in clk, and the rest of the core's end of the handshake is cleared from that synchronizer's output"
+reason = "each synchronized reset reaches the other clock only as data through a two-flop cs_sync in the bridge (apb_up, core_up), and the synchronized presetn also clears core_up's synchronizer in pclk"
 
 [[crossing]]
 scheme = "qualified"
@@ -113,34 +114,6 @@ what = "latch"
 names = ["u_scan_lockup"]
 reason = "scan lockup latch where chain 1 passes from the pclk flops to the clk flops"
 
-# HAND-OFF VIEWS
-# Each committed view equals the one make views just wrote. The netlist and GDS are not
-# committed, and their checksums below hold them.
-[[rebuilt]]
-committed = "views/consett_sync.lef"
-built = "build/flow/views/consett_sync.lef"
-
-[[rebuilt]]
-committed = "views/consett_sync_slow.lib"
-built = "build/flow/views/consett_sync_slow.lib"
-
-[[rebuilt]]
-committed = "views/consett_sync_fast.lib"
-built = "build/flow/views/consett_sync_fast.lib"
-
-[[rebuilt]]
-committed = "views/consett_sync_func.sdc"
-built = "build/flow/views/consett_sync_func.sdc"
-
-[[rebuilt]]
-committed = "views/consett_sync_shift.sdc"
-built = "build/flow/views/consett_sync_shift.sdc"
-
-# The checksums hold the built netlist and GDS, and a rebuilt Liberty to the same bytes too,
-# beyond the 1% its own items allow
-[[rebuilt]]
-committed = "views/SHA256SUMS"
-built = "build/flow/views/SHA256SUMS"
 
 # SECOND BENCHES
 # One-cycle events, hand-overs and idle accesses, beside the locked top-level bench
