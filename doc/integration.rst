@@ -112,6 +112,7 @@ Clocks and crossings
 - ``clk`` (138.24 MHz, 7.233 ns) enters on the west edge and ``pclk`` (48 MHz, 20.833 ns) on the north edge. They are asynchronous, and the block synchronizes every crossing itself, so the chip needs no timing relation between them.
 - Every APB access crosses into ``clk`` as one request on a toggle synchronizer, with its address, direction and data held in ``pclk`` registers, and the answer returns the same way and ends the APB wait state. The block bounds the held registers' paths to 7.0 ns inside itself.
 - The bridge answers at once with ``pslverr`` until both sides are out of reset and the handshake is idle.
+- ``pclk`` may stop while no APB access is in flight.
 
 The port budgets of the interface description count from the mean clock arrival at the block's registers. At R12 that is 2.056 ns for ``clk`` and 0.593 ns for ``pclk`` at the slow corner, and 0.895 ns and 0.255 ns at the fast corner. The chip balances its clock tree against the clock-tree path that each model gives.
 
@@ -157,7 +158,7 @@ For shifting, ``scan_en`` and ``test_mode`` are 1 and both clock ports run at 25
 BIST port
 ---------
 
-The five memories are tested through the BIST port on the south edge, in the ``clk`` domain, with 3.6 ns input and output budgets. ``bist_en`` is registered twice before it switches the memories to their BIST pins, and requests take effect from the fourth cycle after it rises. ``bist_men`` selects the memories (bits 0 to 3 the window banks, bit 4 the reference store), a write goes to every selected memory, and a read returns the OR of the selected memories' data on ``bist_dout`` three cycles after the request. The port is registered on both sides, so no memory pin is a port. A rise of ``bist_en`` aborts a search and sets ``BIST_ABORT``. While ``scan_en`` is 1 every memory enable is held low.
+The five memories are tested through the BIST port on the south edge, in the ``clk`` domain, with 3.6 ns input and output budgets. ``bist_en`` is registered twice before it switches the memories to their BIST pins, and requests take effect from the fourth cycle after it rises. Requests before that are forbidden. ``bist_men`` selects the memories (bits 0 to 3 the window banks, bit 4 the reference store), a write goes to every selected memory, and a read returns the OR of the selected memories' data on ``bist_dout`` three cycles after the request. The port is registered on both sides, so no memory pin is a port. A rise of ``bist_en`` aborts a search and sets ``BIST_ABORT``. While ``scan_en`` is 1 every memory enable is held low.
 
 Timing models
 -------------

@@ -165,7 +165,7 @@ Stream
 Record
 ------
 
-The record is held on ``corr_data`` with ``corr_valid`` high until a cycle in which ``corr_ready`` is high. ``corr_valid`` never falls without that cycle, except by ``rst_n``. The same record is readable in ``RESULT_LO`` and ``RESULT_HI``.
+The record is held on ``corr_data`` with ``corr_valid`` high until a cycle in which ``corr_ready`` is high. ``corr_valid`` never falls without that cycle, except by ``rst_n``. The same record is readable in ``RESULT_LO`` and ``RESULT_HI``, which keep it until the next record.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +207,7 @@ The record is held on ``corr_data`` with ``corr_valid`` high until a cycle in wh
      - ``QUALITY``
      - bits 23..10 of the best metric
 
-Fields of a check that did not run (``SEC_DONE`` = 0) are 0.
+``SEC_SEQUENCE`` and ``SEC_INDEX`` are 0 when ``SEC_DONE`` is 0.
 
 BIST
 ----
@@ -266,7 +266,7 @@ Configuration registers reset to 0 and are writable only while the block is not 
    * - 0x020
      - ``SAMPLE_COUNT``
      - RO
-     - 16..0 beats accepted since the capture began
+     - 16..0 beats counted since the capture began (specification, Secondary check)
    * - 0x024
      - ``RESULT_LO``
      - RO
@@ -308,7 +308,7 @@ Configuration registers reset to 0 and are writable only while the block is not 
      - RW, memory
      - 31..0, reference word w
 
-``STATE`` reads 0 idle, 1 capture, 2 search, 3 wait, 4 second capture, 5 secondary check, 6 correction. Writing 1 to a W1C bit of ``STATUS`` clears it. ``irq`` is high while ``IRQ_EN`` is 1 and any of ``DONE``, ``BIST_ABORT`` and ``CONFIG_ERROR`` is 1. ``RECORD_PENDING`` follows ``corr_valid``.
+``STATE`` reads 0 idle, 1 capture, 2 search, 3 wait, 4 second capture, 5 secondary check, 6 correction. Writing 1 to a W1C bit of ``STATUS`` clears it, and nothing else but ``rst_n`` does. ``irq`` is high while ``IRQ_EN`` is 1 and any of ``DONE``, ``BIST_ABORT`` and ``CONFIG_ERROR`` is 1. ``RECORD_PENDING`` follows ``corr_valid``.
 
 Reference layout
 ----------------
@@ -341,10 +341,12 @@ Requests that meet
      - refused with ``pslverr``, no effect
    * - reference memory access while BIST is enabled
      - refused with ``pslverr``, no effect
-   * - ``wake`` or ``START`` while busy, while ``corr_valid`` is high or while BIST is enabled
+   * - ``wake`` or ``START`` while busy, while a record waits on ``corr_valid`` (a ``wake`` in the cycle in which ``corr_ready`` takes it starts a capture), or while BIST is enabled, from the cycle in which ``bist_en`` rises to the cycle after the first one in which it is low
      - refused, ``WAKE_IGNORED`` set
    * - ``wake`` and a ``START`` write in the same cycle
-     - one capture
+     - one capture, ``WAKE_IGNORED`` not set
+   * - ``wake`` or ``START`` in the cycle in which the record is loaded
+     - as in idle with a record waiting, so a ``wake`` does nothing (``ARM`` is 0) and a ``START`` is refused with ``WAKE_IGNORED``
    * - ``ABORT`` in the cycle in which the record is loaded
      - order free: either the record is presented or the block is idle without one
    * - W1C of a ``STATUS`` bit in the cycle in which it is set
@@ -357,13 +359,13 @@ Requests that meet
      - start refused
    * - ``ABORT`` while idle
      - no effect
-   * - configuration write in the cycle in which a start is taken
+   * - configuration write in the two cycles after a start that is not refused, whatever its check
      - refused with ``pslverr``, no effect
    * - ``START`` and ``ABORT`` in one ``COMMAND`` write
-     - one capture (``ABORT`` acts only while busy)
+     - one capture while idle, and while busy an abort of the search with the start refused, ``WAKE_IGNORED`` set
    * - reference access in the cycle in which ``bist_en`` rises
      - order free: performed, or refused with ``pslverr``
    * - write to a read-only register
      - no effect, no ``pslverr``
-   * - a beat in the cycle in which ``wake`` is high
-     - not part of the capture
+   * - a beat in the cycle of the ``wake`` that starts a capture
+     - not part of it

@@ -54,7 +54,7 @@ Metric
    M(h, t) = (ACC_re >> 6)^2 + (ACC_im >> 6)^2, truncated to 24 bits. The shift keeps the top 12 bits of each 18-bit sum. Because |S| is at most 2,048 and every twiddle is at most 256.6 in magnitude, every metric is below 125,600 (2^17 is 131,072), so bits 23 to 17 of every metric, and bits 13 to 7 of ``QUALITY``, always read 0 and the truncation never acts.
 
 Peak table
-   For each hypothesis the table keeps the best offset and the second-best offset with their metrics. Offsets reach the table in increasing order. A new offset replaces the best if the best is empty or the new metric is strictly greater, and the old best, if any, then becomes the second. Otherwise it replaces the second if the second is empty or the new metric is strictly greater. Ties therefore keep the earliest offset. Every entry is emptied when a search starts, and an empty entry reads as metric 0 and offset 0.
+   For each hypothesis the table keeps the best offset and the second-best offset with their metrics. Offsets reach the table in increasing order. A new offset replaces the best if the best is empty or the new metric is strictly greater, and the old best, if any, then becomes the second. Otherwise it replaces the second if the second is empty or the new metric is strictly greater. Ties therefore keep the earliest offset. Every entry is emptied when the search state begins, so during a capture the table still reads as the previous search left it. An empty entry reads as metric 0 and offset 0.
 
 Search
 ------
@@ -67,7 +67,7 @@ Every window read covers 16 samples from a multiple of four. Segment s of group 
 
 The first pass of a group reads nine blocks per segment and keeps the samples beyond the eighth block (up to ten per segment) in a tail cache. Later passes of the group read eight blocks per segment and take the rest from the cache. With eleven segments a group therefore takes 99 + (16/F - 1) × 88 cycles. This gives 88.7, 89.4 and 90.75 cycles per pass at F = 1, 2 and 4 against the budget of 90. The ±0.65 ms span (offsets -1,248 to +1,248 around the nominal position, 2,497 offsets) is 313 groups and takes 223,795 cycles at F = 2, which is 1.62 ms.
 
-Without the secondary check, ``corr_valid`` rises at most 64 cycles after the search's window reads, which take G × (9 + 8 (16/F - 1)) × ``SEG_COUNT`` cycles from the last accepted beat of the capture. With ``SEG_COUNT`` = 1, hypothesis 8 is taken without a scan of the table, and ``corr_valid`` rises at most 46 cycles after the 9G reads.
+Without the secondary check, ``corr_valid`` rises at most 64 cycles after the search's window reads, which take G × (9 + 8 (16/F - 1)) × ``SEG_COUNT`` cycles from the last accepted beat of the capture. The same bound holds when the check is skipped. With ``SEG_COUNT`` = 1, hypothesis 8 is taken without a scan of the table, and ``corr_valid`` rises at most 46 cycles after the 9G reads. After a check that ran, ``corr_valid`` rises at most 64 cycles after its window reads, which take 18 × ``SEG_COUNT`` cycles from the second capture's last accepted beat.
 
 Best hypothesis and corrections
 -------------------------------
@@ -87,20 +87,20 @@ The correction unit is clocked through one clock gate. The gate opens in the cyc
 Secondary check
 ---------------
 
-When ``SEC_EN`` is set, the secondary sequence is expected at stream position P = t_peak + ``SEC_DISTANCE`` (a 16-bit distance, so that a sequence 4, 14 or 24 ms later can be chosen). Stream position n is the n-th beat accepted since the capture began, counted from 0, so window sample n is stream sample n. A sample counter of 17 bits counts every accepted beat from the start of the capture until the second capture begins, or until the block is idle when there is none.
+When ``SEC_EN`` is set, the secondary sequence is expected at stream position P = t_peak + ``SEC_DISTANCE`` (a 16-bit distance, so that a sequence 4, 14 or 24 ms later can be chosen). Stream position n is the n-th beat accepted since the capture began, counted from 0, so window sample n is stream sample n. A sample counter of 17 bits counts every accepted beat from the start of the capture. With a second capture, the beat at stream sample P - 4 (the second capture's first) is the last one counted, so ``SAMPLE_COUNT`` reads P - 3 once the second capture has begun, at any stream rate. Without one, the counter runs until the block is idle, and whether the beat accepted in the cycle in which the record is loaded counts is free. It holds at 131,071 and does not wrap.
 
 The second capture stores 1,536 stream samples from position P - 4 into window samples 0 to 1,535. Window offset 4 is therefore the predicted position, and offsets 0 to 7 cover P - 4 to P + 3. If sample P - 4 has already been accepted when the search ends (the decision is taken once the best hypothesis is selected, about 40 cycles after the last table update), the check is skipped and the record says so. A position P - 4 below 4,096 is therefore always skipped.
 
-The check runs two one-group passes at offsets 0 to 7 of the new window, with hypothesis h* and no cover code. Sequence A (the expected frame position) takes segment s's taps from words 16 + 8s to 23 + 8s, sequence B (its neighbour) from words 104 + 8s to 111 + 8s. Both use the primary's segment starts and phases. For each sequence the best offset index j (0 to 7, earliest on a tie) and its metric are kept (``SEC_A``, ``SEC_B``). Both are cleared when a primary search starts, so they read 0 unless the check ran. Sequence B wins only if its metric is strictly greater. The record gives the winner and its index, and the timing shift of the secondary sequence is j - 4 samples.
+The check runs two one-group passes at offsets 0 to 7 of the new window, with hypothesis h* and no cover code. Sequence A (the expected frame position) takes segment s's taps from words 16 + 8s to 23 + 8s, sequence B (its neighbour) from words 104 + 8s to 111 + 8s. Both use the primary's segment starts and phases. For each sequence the best offset index j (0 to 7, earliest on a tie) and its metric are kept (``SEC_A``, ``SEC_B``). Both are cleared when the search state begins, so they read 0 unless the check ran. Sequence B wins only if its metric is strictly greater. The record gives the winner and its index, and the timing shift of the secondary sequence is j - 4 samples.
 
 With every segment start at most 1,388 the second capture holds every sample the check reads. At F = 2 and one beat per 72 cycles the ±0.65 ms search ends about 480 samples before the earliest NSSS of the same frame (4 ms). At F = 1 it ends after that position, so firmware then programs the NSSS 24 ms later.
 
 Sequencing
 ----------
 
-The block is idle after reset. A capture starts in idle at the first cycle in which ``wake`` is high while ``ARM`` is 1, or on a write of 1 to ``COMMAND.START``. ``ARM`` is cleared as the capture starts. ``wake`` is a one-cycle strobe, and every cycle in which it is high counts as one request. Stream sample 0 is the first beat accepted in a cycle after the one in which ``wake`` was high. After a ``START`` write it is the first beat accepted after the write's ``pready``. A start is refused, and ``WAKE_IGNORED`` set, when the block is busy, when a record is still waiting on ``corr_valid``, or while BIST is enabled. A ``wake`` in idle with ``ARM`` at 0 does nothing.
+The block is idle after reset. A capture starts in idle at the first cycle in which ``wake`` is high while ``ARM`` is 1, or on a write of 1 to ``COMMAND.START``. ``ARM`` is cleared as the capture starts. ``wake`` is a one-cycle strobe, and every cycle in which it is high counts as one request. Stream sample 0 is the first beat accepted in a cycle after the one in which ``wake`` was high. After a ``START`` write it is the first beat accepted after the core performs the write, between the write's setup phase and its ``pready``. A start is refused, and ``WAKE_IGNORED`` set, when the block is busy, while a record waits on ``corr_valid`` (a ``wake`` in the cycle in which ``corr_ready`` takes it starts a capture), or while BIST is enabled, from the cycle in which ``bist_en`` rises to the cycle after the first one in which it is low. A ``wake`` in idle with ``ARM`` at 0 does nothing.
 
-The configuration is checked at the start. If ``SEG_COUNT`` is outside 1 to 11, ``GROUPS`` is outside 1 to 324, ``PER_SEGMENT_TAPS`` is set with more than two segments, some segment s < ``SEG_COUNT`` of the last group breaks a ≤ 3,955, or ``SEC_EN`` is set with such a segment's start above 1,388, the block sets ``CONFIG_ERROR`` and stays idle.
+The configuration is checked at the start. If ``SEG_COUNT`` is outside 1 to 11, ``GROUPS`` is outside 1 to 324, ``PER_SEGMENT_TAPS`` is set with more than two segments, some segment s < ``SEG_COUNT`` of the last group breaks a ≤ 3,955, or ``SEC_EN`` is set with such a segment's start above 1,388, the block sets ``CONFIG_ERROR``, which reads 1 from the third cycle after the wake, and starts no capture. As at every start that is not refused, ``BUSY`` reads 1 with ``STATE`` 0 in the two cycles before, and configuration writes are refused there. For a ``START`` write these cycles count from the cycle in which the core performs it. A refused start is not checked, so it sets ``WAKE_IGNORED`` alone.
 
 The states are:
 
@@ -112,9 +112,9 @@ The states are:
 #. Correction, by the serial divider.
 #. The record is loaded into the output register, ``corr_valid`` rises, ``DONE`` is set and the block is idle again.
 
-The stream is never stalled while the block is out of reset: ``s_axis_tready`` is 1 and beats that are not part of a capture are counted while busy and otherwise dropped. The record stays on ``corr_data`` with ``corr_valid`` high until ``corr_ready`` is seen high.
+The stream is never stalled while the block is out of reset: ``s_axis_tready`` is 1, and a beat that is not part of a capture is dropped, though the sample counter may count it. The record stays on ``corr_data`` with ``corr_valid`` high until ``corr_ready`` is seen high.
 
-A write of 1 to ``COMMAND.ABORT`` returns the block to idle from any busy state without a record. A record already presented stays until it is accepted. An abort drops every result still in combiner stages C1 to C3; a result already in C4 is written, and the peak table keeps it until the next search start empties the table. A rise of ``bist_en`` aborts a busy block in the same way and sets ``BIST_ABORT``.
+A write of 1 to ``COMMAND.ABORT`` returns the block to idle from any busy state without a record. A record already presented stays until it is accepted. An abort drops every result still in combiner stages C1 to C3; a result already in C4 is written, and the peak table keeps it until the table is emptied as the next search state begins. A rise of ``bist_en`` aborts a busy block in the same way and sets ``BIST_ABORT``.
 
 Configuration registers are held stable while the block is busy: writes to them are refused with ``pslverr`` and have no effect. The reference memory is written over APB before sleep. Its accesses are refused with ``pslverr`` while the block is busy or BIST is enabled.
 
@@ -130,12 +130,12 @@ A reset of one domain alone does the following.
 - ``rst_n`` alone resets every ``clk`` register: the configuration, status, peak table, record and sequencer. ``s_axis_tready``, ``corr_valid`` and ``irq`` are 0 during the reset. The memories keep their contents. An APB access waiting for the core when ``rst_n`` falls is answered normally if the core performed it before ``rst_n`` fell, because its acknowledge is already on the way. The bridge waits two ``pclk`` cycles after it sees the reset for that acknowledge. Otherwise the access ends with ``pslverr`` and the bridge withdraws the request by toggling ``request_toggle`` back, while the core is still in reset, so the core never sees it. A write answered with ``pslverr`` is never performed, and a write answered without it is performed.
 - ``presetn`` alone resets the APB slave and the core's end of the handshake. The core's configuration, a search in progress and a waiting record are kept. A write in flight when ``presetn`` falls is either performed whole or not at all: a request that the core has already taken runs to its end on the held registers, which ``presetn`` does not clear, and no answer is given. No access is repeated after the release.
 
-Each reset must be asserted for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns). The longer case is ``rst_n`` during an access. The bridge sees the reset in ``pclk`` up to three cycles after it falls (70 ns with the 7.0 ns crossing bound), waits two cycles and withdraws the request in the third (63 ns), and the withdrawn toggle settles in ``clk`` and is absorbed by the core's end of the handshake within another 36 ns (crossing bound, three synchronizer edges and one register). That is about 170 ns, so 210 ns leaves about 40 ns before the core can take a request again. For ``presetn``, a request already taken by the core ends within four ``clk`` cycles, well inside the minimum length. The stream's ``s_axis_tready`` rises within three ``clk`` cycles after ``rst_n`` rises. An APB access that starts in the first cycles after either reset ends is refused with ``pslverr``, and a refused access has no effect. An access whose setup phase is sampled at one of the first four ``pclk`` edges after ``presetn`` rises is refused: at the first two edges the APB slave is itself still in reset and answers in the second access cycle, at the third and fourth it answers in the first. An access sampled from the fifth edge on is accepted. After ``rst_n`` rises, an access sampled at one of the first two ``pclk`` edges is refused in its first access cycle, and one sampled from the fourth edge on is accepted.
+Each reset must be asserted for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns). The longer case is ``rst_n`` during an access. The bridge sees the reset in ``pclk`` up to three cycles after it falls (70 ns with the 7.0 ns crossing bound), waits two cycles and withdraws the request in the third (63 ns), and the withdrawn toggle settles in ``clk`` and is absorbed by the core's end of the handshake within another 36 ns (crossing bound, three synchronizer edges and one register). That is about 170 ns, so 210 ns leaves about 40 ns before the core can take a request again. For ``presetn``, a request already taken by the core ends within four ``clk`` cycles, well inside the minimum length. The stream's ``s_axis_tready`` rises within three ``clk`` cycles after ``rst_n`` rises. An APB access that starts in the first cycles after either reset ends is refused with ``pslverr``, and a refused access has no effect. An access whose setup phase is sampled at one of the first four ``pclk`` edges after ``presetn`` rises is refused. At the first edge the APB slave is still in reset and answers in the third access cycle, at the second edge in the second, and at the third and fourth in the first. An access sampled from the fifth edge on is accepted. After ``rst_n`` rises, an access sampled at one of the first two ``pclk`` edges is refused in its first access cycle, and one sampled from the fourth edge on is accepted.
 
 BIST
 ----
 
-The memories are tested through the BIST ports. ``bist_en`` is registered twice before it reaches the memories' ``A_BIST_EN`` pins. Every memory enable, functional and BIST, is held low in the cycle before and the cycle after ``A_BIST_EN`` changes, as the memory's datasheet requires. ``bist_men`` selects the memories (bit i for window bank i, bit 4 for the reference store), and a write goes to every selected memory. A read request presented on the ports in cycle n returns the OR of the selected memories' data on ``bist_dout`` in cycle n + 3 (one input register, the memory, one output register). BIST requests take effect from the fourth cycle after ``bist_en`` rises. While ``scan_en`` is 1 every memory enable is held low, so shifting writes nothing.
+The memories are tested through the BIST ports. ``bist_en`` is registered twice before it reaches the memories' ``A_BIST_EN`` pins. Every memory enable, functional and BIST, is held low in the cycle before and the cycle after ``A_BIST_EN`` changes, as the memory's datasheet requires. ``bist_men`` selects the memories (bit i for window bank i, bit 4 for the reference store), and a write goes to every selected memory. A read request presented on the ports in cycle n returns the OR of the selected memories' data on ``bist_dout`` in cycle n + 3 (one input register, the memory, one output register). BIST requests take effect from the fourth cycle after ``bist_en`` rises, and requests before that are forbidden. While ``scan_en`` is 1 every memory enable is held low, so shifting writes nothing.
 
 The BIST port registers and the read-data registers are clocked through a clock gate that is open while ``bist_en`` or ``bist_active`` is high, that is, from the cycle in which ``bist_en`` rises to the second cycle after the one in which it falls. The last requests and their read data therefore still pass while the fall of ``bist_en`` reaches the memories. The registers that sample ``bist_en`` itself keep their clock. While BIST is off the gated registers hold their values and the memories ignore their BIST pins. ``bist_dout`` is defined in cycle n + 3 only for a request in cycle n that reaches the memories while ``A_BIST_EN`` is high (in cycle n + 1), which covers every request that takes effect. At other times ``bist_dout`` is undefined. Both unit gates are also open while ``rst_n`` holds the core in reset, so that their registers see clock edges during the reset as they did without the gates.
 
