@@ -148,7 +148,7 @@ built = "build/flow/views/SHA256SUMS"
 top = "consett_sync_events_tb"
 files = ["tb/consett_sync_tb_pkg.sv", "tb/consett_sync_events_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=abort", "+test=apb_idle", "+test=bist_edges", "+test=record_ready", "+test=reset_stream", "+test=rate72"]
+plusargs = ["+test=abort", "+test=apb_idle", "+test=bist_edges", "+test=record_ready", "+test=reset_stream", "+test=rate72", "+test=slow_rates"]
 
 # A core reset in each of the 48 cycles before a record, which spans the correction unit's whole
 # run, each followed by a search whose record is checked. The correction unit's clock stops at

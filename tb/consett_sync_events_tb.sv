@@ -923,6 +923,19 @@ module consett_sync_events_tb;
     end
   endtask
 
+  // The count stops after stream sample P - 4, the second capture's first
+  task automatic expect_second_count(int t_peak, int distance, int gap);
+    logic [31:0] data;
+    int wanted;
+    wanted = t_peak + distance - 3;
+    read_register(ADDR_SAMPLE_COUNT, data);
+    if (data !== 32'(wanted))
+      fail($sformatf("SAMPLE_COUNT %0d after the second capture with a stream gap of %0d cycles, expected P - 3 = %0d (t_peak %0d, SEC_DISTANCE %0d)",
+                     data, gap, wanted, t_peak, distance));
+    else
+      $display("SAMPLE_COUNT %0d after the second capture with a stream gap of %0d cycles, P - 3", data, gap);
+  endtask
+
   task automatic test_rate72();
     logic [31:0] data;
     int t_peak;
@@ -972,11 +985,37 @@ module consett_sync_events_tb;
     finish_case(1, 1'b1, 1'b0, 72 * 100);
     if ((seen & (1 << STATE_WAIT)) == 0 || (seen & (1 << STATE_SECOND_CAPTURE)) == 0)
       fail($sformatf("wait and second capture not both seen (states 0x%02h)", seen));
-    read_register(ADDR_SAMPLE_COUNT, data);
-    if (data != WAITED_POSITION && data != WAITED_POSITION + 1)
-      fail($sformatf("SAMPLE_COUNT %0d when the second capture began at position %0d", data, WAITED_POSITION));
-    $display("position %0d waited for: check ran, SAMPLE_COUNT %0d, states seen 0x%02h", WAITED_POSITION, data, seen);
+    expect_second_count(t_peak, WAITED_POSITION + 4 - t_peak, 72);
+    $display("position %0d waited for: check ran, states seen 0x%02h", WAITED_POSITION, seen);
     release_record();
+  endtask
+
+  // RUN: SECONDARY CHECK AT ONE BEAT EVERY 2 AND 3 CYCLES
+  // The whole stream runs at one rate. Sample P - 4 comes about 250 beats after the
+  // search ends at one beat every 2 cycles and 500 at every 3. The second capture reads
+  // zero samples, so the record is the checked one of the rate72 run.
+  localparam int SLOW_POSITION = CAPTURE_SAMPLES + 1000;
+  localparam int SECOND_SAMPLES = 1536;
+
+  task automatic test_slow_rates();
+    int gaps [0:1] = '{2, 3};
+    int t_peak;
+    int distance;
+    $display("run slow_rates covers no design-review finding (a secondary check waited for at one beat every 2 and 3 cycles, SAMPLE_COUNT at P - 3)");
+    void'(load_case("twiddle_a"));
+    program_case(1'b1);
+    t_peak = int'(expected[0][11:0]);
+    distance = SLOW_POSITION + 4 - t_peak;
+    running_ctrl = case_ctrl | CTRL_SEC_EN;
+    write_register(ADDR_SEC_DISTANCE, 32'(distance));
+    wanted_hi = expected[0] | RECORD_HI_SEC_DONE;
+    for (int i = 0; i < 2; i++) begin
+      stream_gaps(gaps[i], STREAM_DEPTH, gaps[i], STREAM_DEPTH, gaps[i]);
+      start_by_wake();
+      finish_case(1, 1'b1, 1'b0, longint'(gaps[i]) * (SLOW_POSITION + SECOND_SAMPLES));
+      expect_second_count(t_peak, distance, gaps[i]);
+      release_record();
+    end
   endtask
 
   // MAIN
@@ -1004,6 +1043,7 @@ module consett_sync_events_tb;
       "record_ready": test_record_ready();
       "reset_stream": test_reset_stream();
       "rate72": test_rate72();
+      "slow_rates": test_slow_rates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(10);

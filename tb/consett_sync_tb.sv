@@ -196,6 +196,7 @@ module consett_sync_tb;
   logic [31:0] case_segments;
   logic [31:0] case_span;
   logic [31:0] case_seg_start0;
+  logic [31:0] case_sec_distance;
   int          case_groups;
   int          case_passes;
   int          case_gap;
@@ -544,6 +545,7 @@ module consett_sync_tb;
     case_segments = '0;
     case_span = '0;
     case_seg_start0 = '0;
+    case_sec_distance = '0;
     for (int i = 0; i < config_pairs; i++) begin
       address = config_words[2 * i][13:0];
       if (address == ADDR_CTRL)
@@ -554,6 +556,8 @@ module consett_sync_tb;
         case_span = config_words[2 * i + 1];
       if (address == ADDR_SEG_START)
         case_seg_start0 = config_words[2 * i + 1];
+      if (address == ADDR_SEC_DISTANCE)
+        case_sec_distance = config_words[2 * i + 1] & register_mask(ADDR_SEC_DISTANCE);
     end
     case_groups = int'(expected[68]);
     case_passes = int'(expected[69]);
@@ -718,6 +722,23 @@ module consett_sync_tb;
         fail($sformatf("SAMPLE_COUNT %0d outside the beats accepted during the read (%0d to %0d)", count, count_before, stream_accepted));
   endtask
 
+  // The count stops after stream sample P - 4, the second capture's first
+  task automatic expect_second_count();
+    logic [31:0] count;
+    int t_peak;
+    int wanted;
+    t_peak = int'(expected[0][11:0]);
+    wanted = t_peak + int'(case_sec_distance) - 3;
+    read_register(ADDR_SAMPLE_COUNT, count);
+    if (count !== 32'(wanted))
+      fail($sformatf("case %s: SAMPLE_COUNT %0d after the second capture, expected P - 3 = %0d (t_peak %0d, SEC_DISTANCE %0d)",
+                     case_name, count, wanted, t_peak, case_sec_distance));
+    else if (stream_gap > 0)
+      $display("case %s: SAMPLE_COUNT %0d, P - 3 with a stream gap of %0d cycles", case_name, count, stream_gap);
+    else
+      $display("case %s: SAMPLE_COUNT %0d, P - 3 with random gaps", case_name, count);
+  endtask
+
   task automatic finish_case_body(case_options_t options);
     logic [63:0] wanted;
     logic [31:0] data;
@@ -794,6 +815,8 @@ module consett_sync_tb;
     expect_register(ADDR_CTRL, running_ctrl, $sformatf("%s CTRL after the search (ARM cleared)", case_name));
     if (sample_count_exact)
       expect_register(ADDR_SAMPLE_COUNT, 32'(stream_accepted), $sformatf("%s SAMPLE_COUNT", case_name));
+    if (sec_enabled && !case_skipped)
+      expect_second_count();
 
     read_status(status);
     @(negedge clk);
