@@ -98,6 +98,7 @@ module cs_sequencer (
   logic        second_passed;
   logic        select_end;
   logic        second_now;
+  logic        second_reached;
   logic [12:0] span_top;              // base + 8 groups, the span's end plus 8
   logic [12:0] start_limit;           // highest segment start the span allows
   logic [10:0] segment_start [11];
@@ -219,12 +220,14 @@ module cs_sequencer (
   assign second_passed = second_first[17] || count_above || (count_equal && (sample_count[0] != count_parity));
   assign select_end = (current == STATE_SEARCH) && !searching && select_done && !abort_request;
   assign second_now = select_end && sec_enable && !second_passed;
+  assign second_reached = (current == STATE_WAIT) && (sample_count > second_first[16:0]);
 
   // CAPTURE REQUESTS
   // Requests go out in the cycle of the decision, since a beat at the
   // requested position may already wait in the capture port register.
   assign count_clear = start_now;
-  assign count_enable = counting;
+  // Beat P - 4, the second capture's first, is the last one counted at any rate
+  assign count_enable = counting && !second_reached;
   assign store_request = start_now || second_now;
   assign store_position = second_first[16:0];
   assign store_length = running ? SECOND_LENGTH : PRIMARY_LENGTH;
@@ -284,7 +287,7 @@ module cs_sequencer (
             end
           end
           STATE_WAIT: begin
-            if (sample_count > second_first[16:0]) begin
+            if (second_reached) begin
               current <= STATE_SECOND_CAPTURE;
               counting <= 1'b0;
             end
