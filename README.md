@@ -96,7 +96,7 @@ Open and known weaknesses:
 - The BIST gate's enable takes `bist_en` from its port through an OR gate; it was the worst endpoint after the clock tree in R13 (+0.010 ns with the placement estimate), and the ECO met it.
 - `bist_dout` now holds its value while BIST is off, where it used to follow the memories; the interface description defines it only for requests that reach the memories with `A_BIST_EN` high.
 - Mutant survivors in R13: `select_done` without its reset in the correction unit, which no run can catch since the gate opens during reset and `select_done` then takes 0 at the first clock edge of any reset, with the phase held idle (it differs only for a reset shorter than one cycle, against the specification's 29); bit 30 of the peak table's held copy and bit 18 of a best metric's read-back are always 0, since every metric is below 2^17 (specification, arithmetic).
-- Wording left open by the readings: the cycle from which BIST requests take effect (RV-21), how soon a start is taken after `bist_en` falls, and whether the beat at P - 4 counts in `SAMPLE_COUNT` when the second capture begins. The second bench accepts either reading where the specification is silent.
+- Wording left open by the readings: the cycle from which BIST requests take effect (RV-21) and how soon a start is taken after `bist_en` falls. The second bench accepts either reading where the specification is silent.
 - Bench time: 50 s in R13's sign-off run against the aim of 40 s; the second benches add about 15 s to every mutant run.
 - Cell count: the statement of work's estimate of 31,000 is below the specification's planned size at F = 1 (specification, planned size).
 - A weakness of sign-off's `rtl` check, not met by this design: its random runs, made only for an undecided point, would start each register copy from a random state apart from its original. No point is undecided, and `scripts/check_clone_copies.tcl`, which also follows the clock gate copies, stays in the own checks.
