@@ -67,18 +67,23 @@ module cs_apb_bridge (
     .q     (ack_sync)
   );
 
-  // presetn reaches the core clock through this synchronizer alone, and every
-  // other flop of the core's end is cleared from its output
+  // presetn reaches the core clock only as data through this synchronizer, so
+  // apb_up falls on a clk edge, and the flops loaded from request_new, which
+  // presetn does not clear, never see it change inside their capture window
   cs_sync u_apb_up_sync (
     .clk   (clk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     (apb_rst_n),
     .q     (apb_up)
   );
 
   // Flushed by the toggle, which presetn clears at once and holds while core_up
-  // is low, so the synchronizer needs no reset of the other domain
-  cs_sync u_request_sync (
+  // is low, so the synchronizer needs no reset of the other domain. Its four
+  // stages make a toggle cleared by presetn reach request_new no earlier than
+  // the fall of apb_up, which therefore masks it.
+  cs_sync #(
+    .STAGES (4)
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (1'b1),
     .d     (request_toggle),
@@ -167,8 +172,8 @@ module cs_apb_bridge (
 
   // core_busy is clear while the core is in reset, so request_seen follows the
   // synchronizer then and a request withdrawn or lost in that time is never
-  // taken after the release. presetn clears this end through apb_up at the
-  // next clock edge, so no flop here takes a reset of the APB clock.
+  // taken after the release. presetn clears this end through apb_up, so no
+  // flop here takes a reset of the APB clock.
   always_ff @(posedge clk) begin
     if (!apb_up) begin
       request_seen <= 1'b0;
