@@ -247,6 +247,9 @@ own-checks:
 	@$(call own_check,four_state,WORK=$(OWN_WORK)/four_state \
 		scripts/sim_four_state.sh netlist $(FLOW_FINAL)/6_final.v)
 
+# presetn alone around the edge that takes an APB write, on the bridge's netlist with D path delays
+	@$(call own_check,apb_reset_race,WORK=$(OWN_WORK)/apb_reset_race scripts/check_apb_reset_race.sh)
+
 # Utilization, skew, insertion delay and memory clock offset
 	@$(call own_check,floorplan,DESIGN_DB=$(FLOW_RESULTS)/3_place.odb $(FLOORPLAN_CHECK),utilization|^FAIL|CHECK)
 # The routed utilization is a figure with no target. The floorplan check's verdict on the routed
@@ -351,6 +354,10 @@ own-checks-bad:
 		^FAIL corr_valid is unknown)
 	@$(call own_bad_case,four_state_rtl,WORK=$(OWN_BAD_WORK)/four_state \
 		scripts/sim_four_state.sh elaborated tests/cases/own/corr_valid_without_reset.patch,^FAIL corr_valid is unknown)
+
+# apb_up cleared by presetn at once, with a request synchronizer of two flops
+	@$(call own_bad_case,apb_reset_race,WORK=$(OWN_BAD_WORK)/apb_reset_race \
+		scripts/check_apb_reset_race.sh tests/cases/own/apb_up_cleared_by_presetn.patch,^FAIL seed [0-9]+ offset -?[0-9.]+ ns: )
 
 # A pin on the wrong edge, and bank 0 clocked after the flops
 	@$(call own_bad_case,floorplan,DESIGN_DB=tests/cases/irq_on_west_edge.def $(FLOORPLAN_CHECK), \
