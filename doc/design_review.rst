@@ -40,8 +40,8 @@ Before design work the plan went through independent readings, each given only t
    * - DR-6
      - After ``presetn`` alone the core keeps its toggle and runs a ghost access, and every later read returns the previous access's data. After ``rst_n`` alone a write answered with ``pslverr`` is still performed.
      - high
-     - The handshake stays in the APB reset domain at both ends and ``rst_n`` only stops the core taking a request. A write is acknowledged at the edge that performs it, and a request cut by ``rst_n`` is answered with ``pslverr`` and withdrawn before the core leaves reset. ``pslverr`` until both sides are out of reset and idle, and a minimum reset length of 10 ``pclk`` and 29 ``clk`` periods.
-     - bench reset runs: each reset alone during an access, an access right after each reset, both from a random state, a reset in every cycle of a transfer
+     - The handshake stays in the APB reset domain at both ends and ``rst_n`` only stops the core taking a request. ``presetn`` reaches ``clk`` only as data, through ``apb_up``'s synchronizer, and the request synchronizer has two more stages. A write is acknowledged at the edge that performs it, and a request cut by ``rst_n`` is answered with ``pslverr`` and withdrawn before the core leaves reset. ``pslverr`` until both sides are out of reset and idle, and a minimum reset length of 10 ``pclk`` and 29 ``clk`` periods.
+     - bench reset runs: each reset alone during an access, an access right after each reset, both from a random state, a reset in every cycle of a transfer. Own check ``apb_reset_race``: the bridge's gate netlist with unequal flop delays and ``presetn`` falling across the cycle in which the core takes a write
    * - DR-7
      - ``bist_en`` switches the memories without the idle cycles their datasheet requires, so a search can take BIST data as its own.
      - medium

@@ -274,6 +274,12 @@ Function, throughput and cycle timing at the ports are unchanged, apart from ``b
 
 Sign-off's mutants check of commit 57a0df2 caught 27 of 30 drawn mutants and 20 of 20 control ones. Of its three survivors, one is new: ``select_done`` without its reset. With the correction unit's clock stopped at idle, a register that misses its reset keeps its value into the next search, and no run of the bench caught it. The bench ``correction_reset_tb`` resets the core in each of the 48 cycles before a record, which spans the correction unit's whole run, and checks the record of a search after each reset. With it the mutants check caught that mutant, 28 of 30 in all, and the two survivors left are the two that the CI trial of commit f62b163 also left. A release counts only the project's own bench, so there the figure stays at 27 of 30. Since the gates also open during the core reset, ``select_done`` takes 0 at the first clock edge of any reset, when the phase is held idle, so the mutant without its reset differs only for a reset shorter than one cycle, and R13's mutants check lists it as a survivor again.
 
+Two more changes, in commit 5140289, mend a reset fault and a counting fault.
+
+The sixth makes ``presetn`` reach ``clk`` only as data. ``u_apb_up_sync`` was cleared by the synchronized ``presetn``, so ``apb_up``, and ``request_new`` with it, fell asynchronously to ``clk``, inside the capture window of the flops loaded from ``request_new``, which ``presetn`` does not clear. Depending on their path delays, ``core_busy`` could take 1 with ``core_request`` 0, after which no access was answered until ``rst_n``, or the core could take a write with part of the previous access's address or data. ``apb_up`` now comes from a plain synchronizer, and the request synchronizer has four stages so that a toggle cleared by ``presetn`` stays masked (Clocks and resets). Each APB access takes two ``clk`` cycles longer, and the reset lengths are unchanged. The own check ``apb_reset_race`` simulates the bridge's gate netlist with a random delay on every flop's data input and ``presetn`` falling across the cycle in which the core takes a write, and fails on the bridge before the change.
+
+The seventh stops the sample counter with beat P - 4 (Secondary check). The wait state stopped counting at the edge after the count passed P - 4, so at one beat a cycle beat P - 3 was counted too and ``SAMPLE_COUNT`` read P - 2. The count enable now drops with the same compare. The bench reads ``SAMPLE_COUNT`` after every record with a secondary check that ran, at one beat a cycle, every two, every three and every 72 cycles, and fails on the sequencer before the change.
+
 The RTL is frozen at the commit that carries this paragraph.
 
 The five memories form two strips with their pin edges facing the logic between them.
