@@ -82,14 +82,14 @@ set_false_path -hold -from $reset_ports
 # the chain's path through its lockup latch fully checked.
 # The bridge holds a request's address, data and direction from its toggle until the
 # acknowledge, and the acknowledge's data until the next request, so the other side reads them
-# only after two synchronizer stages. The core copies the held request into registers of its
+# only after at least two synchronizer stages. The core copies the held request into registers of its
 # own clock as it takes it, and the APB side copies the answer into prdata and pslverr.
 set request_held [get_cells {u_apb_bridge/request_toggle* u_apb_bridge/request_address* u_apb_bridge/request_write* u_apb_bridge/request_wdata*}]
 set ack_held [get_cells {u_apb_bridge/ack_toggle* u_apb_bridge/ack_rdata* u_apb_bridge/ack_error*}]
 
 # The held request reaches the core clock within one core period of its launch
 set_max_delay 7.0 -ignore_clock_latency -from $request_held -to [get_clocks clk]
-# No hold check, since the core reads the request two synchronizer stages after it settles
+# No hold check, since the core reads the request four synchronizer stages after it settles
 set_false_path -hold -from $request_held -to [get_clocks clk]
 # The held acknowledge reaches the APB clock within one core period of its launch
 set_max_delay 7.0 -ignore_clock_latency -from $ack_held -to [get_clocks pclk]

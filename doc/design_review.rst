@@ -40,7 +40,7 @@ Before design work the plan went through independent readings, each given only t
    * - DR-6
      - After ``presetn`` alone the core keeps its toggle and runs a ghost access, and every later read returns the previous access's data. After ``rst_n`` alone a write answered with ``pslverr`` is still performed.
      - high
-     - The handshake stays in the APB reset domain at both ends and ``rst_n`` only stops the core taking a request. ``presetn`` reaches ``clk`` only as data, through ``apb_up``'s synchronizer, and the request synchronizer has two more stages. A write is acknowledged at the edge that performs it, and a request cut by ``rst_n`` is answered with ``pslverr`` and withdrawn before the core leaves reset. ``pslverr`` until both sides are out of reset and idle, and a minimum reset length of 10 ``pclk`` and 29 ``clk`` periods.
+     - The handshake stays in the APB reset domain at both ends, and ``rst_n`` clears only what stops the core taking a request. ``presetn`` reaches ``clk`` only as data, through ``apb_up``'s synchronizer, and the request synchronizer has two more stages. A write is acknowledged at the edge that performs it, and a request cut by ``rst_n`` is answered with ``pslverr`` and withdrawn before the core leaves reset. ``pslverr`` until both sides are out of reset and idle, and a minimum reset length of 10 ``pclk`` and 29 ``clk`` periods.
      - bench reset runs: each reset alone during an access, an access right after each reset, both from a random state, a reset in every cycle of a transfer. Own check ``apb_reset_race``: the bridge's gate netlist with unequal flop delays and ``presetn`` falling across the cycle in which the core takes a write
    * - DR-7
      - ``bist_en`` switches the memories without the idle cycles their datasheet requires, so a search can take BIST data as its own.
@@ -225,3 +225,33 @@ The change that puts the BIST port registers and the correction unit behind unit
      - fixed: both gates open during the core reset (commit 4057daa)
 
 After this reading, commit 4057daa opened both gates while the core reset is held (RV-22) and restated the condition for ``bist_dout`` at ``A_BIST_EN`` (RV-20). The same harness then ran the gated units of 4057daa against the frozen ones: four runs of 500,000 cycles per unit showed no difference at any output where the specification defines it, and the harness with the reset low from time zero ran 16 seeds of 500,000 cycles without a difference, seed 3 included, which had shown ``select_done`` different before. The own check ``unit_gate_equivalence`` and sign-off's bench check (twelve runs) passed on that commit.
+
+Review of the reset handshake change
+------------------------------------
+
+The change that brings ``presetn`` into ``clk`` only as data and lengthens the request synchronizer (specification, RTL freeze, the sixth change) was read in an independent reading, given the fault that prompted it, the change, the specification, the interface and the integration notes. The reading worked ``presetn`` alone through an access idle, just accepted, crossing, taken and being answered, with first stages resolving either way. In a throwaway Icarus bench of the bridge's RTL, ``presetn`` fell across about 75 ns around the accepting edge in 0.37 ns steps at five ``clk`` phases, with 0 to 7.2 ns of delay into ``apb_up``'s synchronizer, for both toggle values (about 5,200 runs). Every write was performed once or not at all, always whole, and the next access was answered in six access cycles. With 15 ns and 21 ns of skew, beyond the crossing bound, the write was repeated in 38 and 527 runs. Gate-level simulation, the kit's flop models and metastable values were not part of this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 10
+
+   * - id
+     - case
+     - read or run
+     - verdict
+   * - RV-23
+     - ``rst_n`` alone falls within about 1.5 ns before the ``clk`` edge at which the core writes the reference memory.
+     - ``reference_request``, ``core_request`` and ``register_done`` are cleared asynchronously and drive the memory's enables, its address select and ``core_done``. In a bench with the memory's slow-corner setup and hold windows the write was lost, written with a moving address (the addressed word and word 0 undefined), or performed and answered with ``pslverr``. The specification and the integration notes state the window and that the chip must not assert ``rst_n`` during a reference write, or must reload the memory after it. Not mended in the RTL.
+     - open
+   * - RV-24
+     - ``clk`` stopped while ``presetn`` is low, or starting only after its release at power-up.
+     - ``apb_up`` needs ``clk`` edges to fall, so ``request_seen`` and ``ack_toggle`` keep their values, and when ``clk`` runs again the core repeats the last write from the held registers (seen in the bench). The specification and the integration notes now require both clocks to run while either reset is asserted, from power-up on.
+     - stated
+   * - RV-25
+     - The ordering of a toggle cleared by ``presetn`` against the fall of ``apb_up``, and the release.
+     - ``apb_up`` falls at most two edges after its first stage sees the reset, and the cleared toggle leaves the four stages no earlier than three edges after its first stage sees it. With arrivals less than one period apart, ``apb_up`` masks it. After the release ``apb_up`` is up 28.7 ns after the APB slave leaves reset, before the first accepted access, so no access reaches a core end that is still cleared. The reset lengths hold at about 190 ns of the 210 ns.
+     - holds
+   * - RV-26
+     - Sentences of the specification, the design review and the constraints.
+     - "``rst_n`` clears none of it", "the core's end is cleared synchronously", "no ``clk`` register loads from a signal that ``presetn`` changes asynchronously" without the first stages, the held registers' reason, 70 ns and 36 ns, and two synchronizer stages on the request side. Each is corrected.
+     - fixed

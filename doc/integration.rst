@@ -134,7 +134,7 @@ The earliest ``clk`` arrival is at the memories, which hang on a branch above th
 Resets
 ------
 
-Both resets are active low and may be asserted asynchronously, in either order and alone. Each is released through a reset synchronizer in its own clock. Each must stay low for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns). The longest case is ``rst_n`` during an APB access, which needs about 170 ns to withdraw the request on both sides.
+Both resets are active low and may be asserted asynchronously, in either order and alone. Each is released through a reset synchronizer in its own clock. Each must stay low for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns), with both clocks running while either reset is low, from power-up on. The longest case is ``rst_n`` during an APB access, which needs about 190 ns to withdraw the request on both sides. Do not assert ``rst_n`` while an APB write to the reference memory is in flight, or reload the reference memory after such a reset: a reference write whose ``clk`` edge comes within about 1.5 ns after ``rst_n`` falls can be lost or corrupt the memory, and its answer can disagree with the outcome (specification, Clocks and resets).
 
 .. list-table::
    :header-rows: 1

@@ -123,14 +123,14 @@ Clocks and resets
 
 All logic but the APB slave runs on ``clk``. Every APB access becomes one request that crosses into ``clk`` on a toggle (``request_toggle``) through a four-flop synchronizer, with its address, direction and data held in ``pclk`` registers (``request_address``, ``request_write``, ``request_wdata``). The core performs the access and answers with ``ack_toggle``, holding ``ack_rdata`` and ``ack_error`` in ``clk`` registers, and the answer ends the APB wait state. Each held register is stable for at least two cycles of the receiving clock before its toggle is seen there, which the crossing bound of 7.0 ns guarantees. The core answers a write in the cycle that performs it, so ``ack_toggle`` changes at the same clock edge that writes the register or memory.
 
-Both resets are asserted asynchronously and released through a reset synchronizer in their own domain. The handshake belongs to the APB reset domain at both ends, and ``rst_n`` clears none of it. ``presetn`` clears the ``pclk`` end at once. It reaches ``clk`` only as data, through the two-flop synchronizer that gives ``apb_up``, so ``apb_up`` falls at a ``clk`` edge and the core's end is cleared synchronously while ``apb_up`` is low. No ``clk`` register loads from a signal that ``presetn`` changes asynchronously. The request synchronizer has two more stages than ``apb_up``'s, so a toggle that ``presetn`` clears reaches the core no earlier than the fall of ``apb_up``, which masks it. That holds even when the two first stages see their changes a ``clk`` edge apart, since the crossing bound of 7.0 ns is under one ``clk`` period. The core copies a request into its own registers as it takes it, so every decode starts from ``clk`` registers. ``rst_n`` only stops the core from taking a request. Each side sees the other's reset through a synchronizer, and the bridge answers with ``pslverr`` until both sides are out of reset and the handshake is idle.
+Both resets are asserted asynchronously and released through a reset synchronizer in their own domain. The handshake belongs to the APB reset domain at both ends. ``rst_n`` clears only ``core_busy`` and ``core_request``, which stops the core from taking a request. ``presetn`` clears the ``pclk`` end at once. It reaches ``clk`` only as data, through the two-flop synchronizer that gives ``apb_up``, so ``apb_up`` falls at a ``clk`` edge, and ``request_seen`` and ``ack_toggle`` are cleared synchronously while ``apb_up`` is low. Apart from the synchronizers' first stages, no ``clk`` register loads from a signal that ``presetn`` changes asynchronously. The request synchronizer has two more stages than ``apb_up``'s, so a toggle that ``presetn`` clears reaches the core no earlier than the fall of ``apb_up``, which masks it. That holds even when the two first stages see their changes a ``clk`` edge apart, since the crossing bound of 7.0 ns is under one ``clk`` period. The core copies a request into its own registers as it takes it, so every decode starts from ``clk`` registers. Each side sees the other's reset through a synchronizer, and the bridge answers with ``pslverr`` until both sides are out of reset and the handshake is idle.
 
 A reset of one domain alone does the following.
 
-- ``rst_n`` alone resets every ``clk`` register: the configuration, status, peak table, record and sequencer. ``s_axis_tready``, ``corr_valid`` and ``irq`` are 0 during the reset. The memories keep their contents. An APB access waiting for the core when ``rst_n`` falls is answered normally if the core performed it before ``rst_n`` fell, because its acknowledge is already on the way. The bridge waits two ``pclk`` cycles after it sees the reset for that acknowledge. Otherwise the access ends with ``pslverr`` and the bridge withdraws the request by toggling ``request_toggle`` back, while the core is still in reset, so the core never sees it. A write answered with ``pslverr`` is never performed, and a write answered without it is performed.
-- ``presetn`` alone resets the APB slave and the core's end of the handshake. The core's configuration, a search in progress and a waiting record are kept. A write in flight when ``presetn`` falls is either performed whole or not at all: a request that the core has already taken runs to its end on the held registers, which ``presetn`` does not clear, and no answer is given. The held registers load only at a setup phase with the handshake idle, and while a request is pending the bus stays in its access phase, so ``presetn`` never changes them under a request that the core may still take. No access is repeated after the release.
+- ``rst_n`` alone resets every ``clk`` register: the configuration, status, peak table, record and sequencer. ``s_axis_tready``, ``corr_valid`` and ``irq`` are 0 during the reset. The memories keep their contents. An APB access waiting for the core when ``rst_n`` falls is answered normally if the core performed it before ``rst_n`` fell, because its acknowledge is already on the way. The bridge waits two ``pclk`` cycles after it sees the reset for that acknowledge. Otherwise the access ends with ``pslverr`` and the bridge withdraws the request by toggling ``request_toggle`` back, while the core is still in reset, so the core never sees it. A write answered with ``pslverr`` is never performed, and a write answered without it is performed. This does not hold for an access that the core performs at the first ``clk`` edge after ``rst_n`` falls, when the fall comes within about 1.5 ns of that edge. The registers that drive the reference memory's enables and the acknowledge are cleared asynchronously inside their capture window, so a reference write there can be lost, performed and answered with ``pslverr``, or leave the addressed word and word 0 undefined, and any access there can get a wrong answer, a read with bits of the previous read. The chip must therefore not assert ``rst_n`` while a reference write is in flight, or must reload the reference memory after such a reset.
+- ``presetn`` alone resets the APB slave and the core's end of the handshake. The core's configuration, a search in progress and a waiting record are kept. A write in flight when ``presetn`` falls is either performed whole or not at all: a request that the core has already taken runs to its end on the held registers, which ``presetn`` does not clear, and no answer is given. The held registers load only at a setup phase with the handshake idle, and while a request is pending the bus stays in its access phase. A setup phase at the ``pclk`` edge at which ``presetn`` falls may load them with mixed values, but its toggle is cleared with them and masked by ``apb_up``, so the core never takes that request. No access is repeated after the release.
 
-Each reset must be asserted for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns). The longer case is ``rst_n`` during an access. The bridge sees the reset in ``pclk`` up to three cycles after it falls (70 ns with the 7.0 ns crossing bound), waits two cycles and withdraws the request in the third (63 ns), and the withdrawn toggle settles in ``clk`` and is absorbed by the core's end of the handshake within another 50 ns (crossing bound, five synchronizer edges and one register). That is about 185 ns, so 210 ns leaves about 25 ns before the core can take a request again. For ``presetn``, the core's end is cleared within 36 ns (crossing bound, three synchronizer edges and one register), the request synchronizer empties within 50 ns, and a request already taken by the core ends within four ``clk`` cycles, all well inside the minimum length. The stream's ``s_axis_tready`` rises within three ``clk`` cycles after ``rst_n`` rises. An APB access that starts in the first cycles after either reset ends is refused with ``pslverr``, and a refused access has no effect. An access whose setup phase is sampled at one of the first four ``pclk`` edges after ``presetn`` rises is refused. At the first edge the APB slave is still in reset and answers in the third access cycle, at the second edge in the second, and at the third and fourth in the first. An access sampled from the fifth edge on is accepted. After ``rst_n`` rises, an access sampled at one of the first two ``pclk`` edges is refused in its first access cycle, and one sampled from the fourth edge on is accepted.
+Each reset must be asserted for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns), and both clocks must run while either reset is asserted, from power-up on, because ``presetn`` reaches the core's end only through ``clk`` edges. The longer case is ``rst_n`` during an access. The bridge sees the reset in ``pclk`` up to three cycles after it falls (77 ns with the 7.0 ns bounds from the port and across the crossing), waits two cycles and withdraws the request in the third (63 ns), and the withdrawn toggle settles in ``clk`` and is absorbed by the core's end of the handshake within another 50 ns (crossing bound, five synchronizer edges and one register). That is about 190 ns, so 210 ns leaves about 20 ns before the core can take a request again. For ``presetn``, the core's end is cleared within 43 ns of the port's fall (two crossing bounds, three synchronizer edges and one register), the request synchronizer empties within 50 ns, and a request already taken by the core ends within four ``clk`` cycles, all well inside the minimum length. The stream's ``s_axis_tready`` rises within three ``clk`` cycles after ``rst_n`` rises. An APB access that starts in the first cycles after either reset ends is refused with ``pslverr``, and a refused access has no effect. An access whose setup phase is sampled at one of the first four ``pclk`` edges after ``presetn`` rises is refused. At the first edge the APB slave is still in reset and answers in the third access cycle, at the second edge in the second, and at the third and fourth in the first. An access sampled from the fifth edge on is accepted. After ``rst_n`` rises, an access sampled at one of the first two ``pclk`` edges is refused in its first access cycle, and one sampled from the fourth edge on is accepted.
 
 BIST
 ----
