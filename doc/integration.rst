@@ -3,12 +3,12 @@ Integration notes
 
 Consett-SYNC is delivered as one hard macro, ``consett_sync``, with its GDS, LEF, final netlist, constraints for each mode, parasitics and timing models at the slow and fast corners. These notes are for the chip's top level and for firmware.
 
-Every measured figure below is from R14, one ``make signoff`` of commit 5140289 from an empty build folder, unless it names another run. Its RTL is the current RTL, which includes the seventh change after freeze (specification, RTL freeze). The block is signed off on R14: its sign-off run ended in ``SIGNOFF PASS consett_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and all 23 of the project's own checks passed on the same layout. Sign-off's setup, hold and electrical checks pass at every corner, with +0.050 ns of setup at the slow corner and +0.024 ns of hold at the fast corner (R14).
+Every measured figure below is from R14, one ``make signoff`` of commit 5140289 from an empty build folder, unless it names another run. Its RTL is the current RTL, which includes the seventh change after freeze (specification, RTL freeze). The block is signed off on R14: its sign-off run ended in ``SIGNOFF PASS consett_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. The project's own checks passed on the same layout, and the release bars passed on it with the committed views (release 1.2). Sign-off's setup, hold and electrical checks pass at every corner, with +0.050 ns of setup at the slow corner and +0.024 ns of hold at the fast corner (R14).
 
 Views
 -----
 
-``make views`` writes every view from the final database and reads each one back.
+``make views`` writes every view from the final database, and the own checks of ``make own-checks`` read each one back.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ Each model has setup and hold checks from every data input that reaches a regist
 
 The models are nominal. The model writer of OpenSTA sets the 5% on-chip variation aside while it measures, so the chip applies its own derates. Note that a derate does not reach a check, so an input's setup and hold read up to 0.202 ns better in the slow model than in the block with its 5% variation, and up to 0.081 ns better in the fast model (R14). The block's own sign-off holds every port budget with the variation. Each output has one clock-to-output table, the latest. Without variation the earliest was within 0.004 ns of it on R14.
 
-``make views`` holds each model to the block. The abstract is read with the kit's technology LEF, and its pins, edges and layers are checked. Each model is then read in OpenSTA around a netlist that instantiates the block, with a zero delay on every data port from its clock at the port. Every data port's setup and hold slack there must lie within 0.010 ns of the same port's slack on the final database with that corner's parasitics. The clocks, resets, scan ports and static test controls are left out of this comparison. The model's checks are single values that the timer takes from the same database and parasitics, so they agree to the Liberty file's rounding. Its clock-to-output tables, though, hold seven loads from 1 to 300 fF, and a load between two of them is interpolated linearly, while the output driver's delay is not linear in its load. At the interface's 10 and 20 fF this gave up to 0.004 ns at each corner on R14. The bound of 0.010 ns covers that and is 0.14% of the core period. The fast model offered as the slow one breaks it at 405 checks, by up to 2.49 ns (R14), and ``make own-checks-bad`` keeps that case.
+The own checks ``views_abstract``, ``views_model_slow`` and ``views_model_fast`` hold each view to the block. The abstract is read with the kit's technology LEF, and its pins, edges and layers are checked. Each model is then read in OpenSTA around a netlist that instantiates the block, with a zero delay on every data port from its clock at the port. Every data port's setup and hold slack there must lie within 0.010 ns of the same port's slack on the final database with that corner's parasitics. The clocks, resets, scan ports and static test controls are left out of this comparison. The model's checks are single values that the timer takes from the same database and parasitics, so they agree to the Liberty file's rounding. Its clock-to-output tables, though, hold seven loads from 1 to 300 fF, and a load between two of them is interpolated linearly, while the output driver's delay is not linear in its load. At the interface's 10 and 20 fF this gave up to 0.004 ns at each corner on R14. The bound of 0.010 ns covers that and is 0.14% of the core period. The fast model offered as the slow one breaks it at 405 checks, by up to 2.49 ns (R14), and ``make own-checks-bad`` keeps that case.
 
 Some figures rest on abstracts and are estimates:
 

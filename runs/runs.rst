@@ -166,3 +166,13 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
      - 0 (router)
      - not kept
      - r13_release
+   * - R14
+     - 5140289 (``presetn`` into ``clk`` as data, four-stage request synchronizer, sample counter stops at P - 4), flow 46d5bac (one buffer below each clock gate)
+     - one ``make signoff`` of one commit from an empty build folder: GDS, routed ECO (two rounds), views, the full signoff run (SIGNOFF PASS, 29 passed) and the own checks
+     - +0.050 (signoff)
+     - 0.00 (signoff)
+     - +0.024 (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 827,942
+     - r14_release
