@@ -70,7 +70,7 @@ Closed:
 - CI (`make ci`): a clean-clone trial of commit 60f43d4 passed in 964 s (16 min) with R14 routing beside it, inside the aim of 20 min.
 - The self-checking bench (twelve runs, with `SAMPLE_COUNT` read after every record whose check ran), two second benches under sign-off's `[[extra_bench]]` (`tb/consett_sync_events_tb.sv`, `tests/own/correction_reset_tb.sv`), mutants and coverage in CI.
 - Flow from synthesis to GDS, with the clock tree designed by level (buffer list, no dummy loads, clock gates copied beside their flops, one `sg13g2_buf_4` below each gate) and an ECO on the routed database that repairs against each corner's extraction, measures its last round and fails when that misses.
-- The project's own checks, each seen to fail on its bad input by `make own-checks-bad`: 24 of 24 passed and 23 of 23 bad cases failed as expected on R14 (`runs/excerpts/r14_own_checks.txt`).
+- The project's own checks, each seen to fail on its bad input by `make own-checks-bad`: on R14's layout with commit 6eacf8b, 24 of 24 passed and all 23 bad cases failed as expected (`runs/excerpts/r14_own_checks.txt`).
 - The netlist and GDS are out of the repository; `make views` builds them and `views/SHA256SUMS` holds them.
 - Release 1.1 (run R12) and the releases before it (`runs/releases.rst`).
 
