@@ -67,7 +67,7 @@ Closed:
 - Specification, interface, design review with the readings of each change after freeze, and integration notes for release 1.2 (`doc/`).
 - Bit-exact reference model and fifteen generated cases (`model/`, `tests/cases/`).
 - Full RTL with `COMBINER_LANES` = 1, frozen at 145b9c9 and changed seven times after freeze, each change held to the earlier units by an own check or caught by a test that failed before it (`scripts/check_peak_equivalence.sh`, `scripts/check_capture_equivalence.sh`, `scripts/check_unit_gate_equivalence.sh`, `scripts/check_apb_reset_race.sh`, the bench's `SAMPLE_COUNT` checks).
-- CI (`make ci`): a clean-clone trial of commit 60f43d4 passed in 964 s (16 min) with R14 routing beside it, inside the aim of 20 min.
+- CI (`make ci`): clean-clone trials passed, of commit 60f43d4 in 964 s (16 min) with R14 routing beside it, and of commit 777106a in 1,354 s (23 min) alone on the machine (`runs/excerpts/ci_trial_777106a.txt`), over the aim of 20 min, with its placement steps slower than in the first trial on the same flow.
 - The self-checking bench (twelve runs, with `SAMPLE_COUNT` read after every record whose check ran), two second benches under sign-off's `[[extra_bench]]` (`tb/consett_sync_events_tb.sv`, `tests/own/correction_reset_tb.sv`), mutants and coverage in CI.
 - Flow from synthesis to GDS, with the clock tree designed by level (buffer list, no dummy loads, clock gates copied beside their flops, one `sg13g2_buf_4` below each gate) and an ECO on the routed database that repairs against each corner's extraction, measures its last round and fails when that misses.
 - The project's own checks, each seen to fail on its bad input by `make own-checks-bad`: on R14's layout with commit 6eacf8b, 24 of 24 passed and all 23 bad cases failed as expected (`runs/excerpts/r14_own_checks.txt`).
