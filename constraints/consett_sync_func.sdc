@@ -91,15 +91,19 @@ if {[llength [get_cells -quiet u_scan_lockup]] > 0} {
 }
 
 # RESETS
-# Both resets assert at once and are released through a synchronizer in each domain. The zero
-# input delay only gives each port its clock, and the bound below replaces the clock's period.
+# presetn asserts at once and is released through a synchronizer in pclk. rst_n is taken as
+# data by a synchronizer in clk, whose registers assert and release the core's clear and
+# core_live at clk edges, so every path from them is timed in full. The zero input delay only
+# gives each port its clock, and the bound below replaces the clock's period.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock pclk [get_ports presetn]
 set reset_ports [get_ports {rst_n presetn}]
 
-# A release must reach every register it clears within one core period
+# presetn's release must reach every register it clears, and rst_n the synchronizer's first
+# stage, within one core period
 set_max_delay 7.0 -ignore_clock_latency -from $reset_ports
-# Removal is not checked, because assertion is asynchronous and release is synchronized
+# No hold or removal check from the ports: presetn asserts asynchronously and is released
+# through a synchronizer, and rst_n reaches only a first stage
 set_false_path -hold -from $reset_ports
 
 # CROSSINGS

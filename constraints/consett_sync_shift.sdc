@@ -64,8 +64,9 @@ set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # RESETS
-# Both resets assert at once and are released through a synchronizer in each domain. The zero
-# input delay only gives each port its clock, and the bound below replaces the clock's period.
+# In shift test_mode bypasses both synchronizers, so each port clears its registers directly.
+# The zero input delay only gives each port its clock, and the bound below replaces the clock's
+# period.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock pclk [get_ports presetn]
 set reset_ports [get_ports {rst_n presetn}]

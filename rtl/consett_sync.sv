@@ -44,21 +44,31 @@ module consett_sync #(
 );
 
   // RESETS
+  // rst_n is taken at clk edges, so the core's clear and core_live change only there.
+  // core_live falls one edge before the clear and rises one edge after its release, and
+  // masks every memory enable, the bridge's answer and the core's outputs, so that
+  // nothing that outlives the reset loads from a register that the clear reaches late
+  // in a cycle. presetn is asserted at once.
   logic core_rst_n;
+  logic core_live;
   logic apb_rst_n;
 
-  cs_reset_sync u_core_reset (
+  cs_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .live      (core_live)
   );
 
   cs_reset_sync u_apb_reset (
     .clk       (pclk),
     .rst_n_in  (presetn),
     .test_mode (test_mode),
-    .rst_n_out (apb_rst_n)
+    .rst_n_out (apb_rst_n),
+    .live      ()
   );
 
   // Scan chains are stitched after synthesis
@@ -78,6 +88,7 @@ module consett_sync #(
     .apb_rst_n    (apb_rst_n),
     .clk          (clk),
     .core_rst_n   (core_rst_n),
+    .core_live    (core_live),
     .paddr        (paddr),
     .psel         (psel),
     .penable      (penable),
@@ -138,6 +149,7 @@ module consett_sync #(
   cs_regs u_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .live               (core_live),
     .scan_en            (scan_en),
     .core_request       (core_request),
     .core_address       (core_address),
@@ -191,6 +203,7 @@ module consett_sync #(
   // BIST
   logic         mem_bist_en;
   logic         mem_quiet;
+  logic         memory_quiet;
   logic [4:0]   mem_bist_men;
   logic         mem_bist_wen;
   logic         mem_bist_ren;
@@ -225,6 +238,10 @@ module consett_sync #(
     .bist_rise     (bist_rise)
   );
 
+  // Every memory enable, functional and BIST, is held low while core_live is low, so a
+  // clear that reaches the enables' registers late in a cycle never reaches a memory
+  assign memory_quiet = mem_quiet || !core_live;
+
   // CAPTURE
   logic         count_clear;
   logic         count_enable;
@@ -240,6 +257,7 @@ module consett_sync #(
   cs_capture u_capture (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .live           (core_live),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (s_axis_tready),
@@ -365,7 +383,7 @@ module consett_sync #(
     .cover_code        (cover_code),
     .seg_start         (seg_start),
     .mem_bist_en       (mem_bist_en),
-    .mem_quiet         (mem_quiet),
+    .mem_quiet         (memory_quiet),
     .mem_bist_men      (mem_bist_men[3:0]),
     .mem_bist_wen      (mem_bist_wen),
     .mem_bist_ren      (mem_bist_ren),
@@ -413,7 +431,7 @@ module consett_sync #(
     .tap_address   (tap_address),
     .tap_data      (tap_data),
     .mem_bist_en   (mem_bist_en),
-    .mem_quiet     (mem_quiet),
+    .mem_quiet     (memory_quiet),
     .mem_bist_men  (mem_bist_men[4]),
     .mem_bist_wen  (mem_bist_wen),
     .mem_bist_ren  (mem_bist_ren),
@@ -526,6 +544,7 @@ module consett_sync #(
   cs_correction u_correction (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .live            (core_live),
     .scan_en         (scan_en),
     .best_metric     (best_metric),
     .best_offset     (best_offset),

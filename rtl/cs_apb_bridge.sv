@@ -3,7 +3,8 @@ module cs_apb_bridge (
   input  logic        pclk,
   input  logic        apb_rst_n,      // synchronized presetn
   input  logic        clk,
-  input  logic        core_rst_n,     // synchronized rst_n
+  input  logic        core_rst_n,     // synchronized rst_n, the clear
+  input  logic        core_live,      // synchronized rst_n, low from one edge before the clear to one after
 
   input  logic [13:0] paddr,
   input  logic        psel,
@@ -24,10 +25,13 @@ module cs_apb_bridge (
 );
 
   // Every handshake register is in the APB reset domain at both ends, so rst_n
-  // never clears a toggle. rst_n only stops the core from taking a request.
+  // never clears a toggle. rst_n only stops the core from taking and answering a
+  // request. It does so through core_live, a register of clk that falls one edge
+  // before the clear, so that no register here loads from a signal that the clear
+  // changes.
 
   // PCLK SIDE
-  logic        core_up;               // core out of reset, seen in pclk
+  logic        core_up;               // core live, seen in pclk
   logic        ack_sync;
   logic        request_toggle;
   logic [13:0] request_address;
@@ -56,7 +60,7 @@ module cs_apb_bridge (
   cs_sync u_core_up_sync (
     .clk   (pclk),
     .rst_n (apb_rst_n),
-    .d     (core_rst_n),
+    .d     (core_live),
     .q     (core_up)
   );
 
@@ -100,9 +104,10 @@ module cs_apb_bridge (
   assign access_answered = request_pending && (ack_sync == request_toggle);
   assign access_lost = request_pending && !access_answered && (lost_wait == 2'd2);
 
-  // A write that the core performed before rst_n fell has already toggled
-  // ack_toggle, which reaches ack_sync at most one cycle after core_up falls.
-  // Two more cycles are waited for it before the request is given up.
+  // A write that the core performed before core_live fell has already toggled
+  // ack_toggle, at that edge at the latest, so it reaches ack_sync at most one
+  // cycle after core_up falls. Two more cycles are waited for it before the
+  // request is given up.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       lost_wait <= 2'd0;
@@ -158,7 +163,7 @@ module cs_apb_bridge (
   end
 
   // ACCESS IN CLK
-  assign request_new = apb_up && !core_busy && (request_sync != request_seen);
+  assign request_new = apb_up && core_live && !core_busy && (request_sync != request_seen);
 
   // The held request is copied once into the core clock, so the core decodes
   // only registers of its own clock
@@ -170,28 +175,30 @@ module cs_apb_bridge (
     end
   end
 
-  // core_busy is clear while the core is in reset, so request_seen follows the
-  // synchronizer then and a request withdrawn or lost in that time is never
-  // taken after the release. presetn clears this end through apb_up, so no
-  // flop here takes a reset of the APB clock.
+  // request_seen follows the synchronizer while core_live is low, so a request
+  // withdrawn or lost in that time is never taken after the release. presetn
+  // clears this end through apb_up, so no flop here takes a reset of the APB
+  // clock.
   always_ff @(posedge clk) begin
     if (!apb_up) begin
       request_seen <= 1'b0;
-    end else if (request_new) begin
+    end else if (request_new || !core_live) begin
       request_seen <= request_sync;
     end
   end
 
+  // No answer is taken while core_live is low, so the registers that rst_n clears
+  // never reach the acknowledge
   always_ff @(posedge clk) begin
     if (!apb_up) begin
       ack_toggle <= 1'b0;
-    end else if (core_done) begin
+    end else if (core_done && core_live) begin
       ack_toggle <= request_seen;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (core_done) begin
+    if (core_done && core_live) begin
       ack_rdata <= core_rdata;
       ack_error <= core_error;
     end

@@ -2,6 +2,7 @@
 module cs_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        live,           // low from one edge before the core reset to one after
 
   input  logic [7:0]  s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -49,12 +50,14 @@ module cs_capture (
   logic        final_beat;
 
   // STREAM PORT
+  // s_axis_tready falls with live, before the reset clears it, so the port changes only
+  // at clk edges
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      s_axis_tready <= 1'b1;
+      s_axis_tready <= live;
       beat_valid <= s_axis_tvalid && s_axis_tready;
     end
   end

@@ -2,6 +2,7 @@
 module cs_correction (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         live,           // low from one edge before the core reset to one after
   input  logic         scan_en,
 
   input  logic [383:0] best_metric,
@@ -357,6 +358,9 @@ module cs_correction (
 
   always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
+      corr_valid <= 1'b0;
+    end else if (!live) begin
+      // Falls with live, before the reset clears it, so the port changes only at clk edges
       corr_valid <= 1'b0;
     end else if (finish_done) begin
       corr_valid <= 1'b1;

@@ -2,6 +2,7 @@
 module cs_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         live,           // low from one edge before the core reset to one after
   input  logic         scan_en,
 
   // REQUEST FROM THE BRIDGE
@@ -334,7 +335,8 @@ module cs_regs (
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= irq_enable && (done_flag || bist_abort_flag || config_error_flag);
+      // Falls with live, before the reset clears it, so the port changes only at clk edges
+      irq <= live && irq_enable && (done_flag || bist_abort_flag || config_error_flag);
     end
   end
 

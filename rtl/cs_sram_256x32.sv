@@ -2,7 +2,7 @@
 module cs_sram_256x32 (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        quiet,          // every enable low around a BIST switch
+  input  logic        quiet,          // every enable low: around a BIST switch and while the core is not live
 
   input  logic        men,
   input  logic        wen,

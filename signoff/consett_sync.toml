@@ -72,7 +72,7 @@ reason = "test_mode bypasses every reset synchronizer, so that scan controls eac
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through cs_reset_sync in their own clock"
+reason = "presetn is asserted asynchronously and released through cs_reset_sync in pclk; rst_n reaches only the first stage of cs_reset_sync's two-flop synchronizer in clk, which asserts and releases the core's clear at clk edges"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -87,9 +87,9 @@ reason = "APB acknowledge toggle through a two-flop cs_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_reset.stage_2", "u_core_reset.stage_2"]
+from = ["u_apb_reset.stage_2", "u_core_reset.live_q"]
 gated_by = ["u_apb_reset.stage_2"]
-reason = "each synchronized reset reaches the other clock only as data through a two-flop cs_sync in the bridge (apb_up, core_up), and the synchronized presetn also clears core_up's synchronizer in pclk"
+reason = "each synchronized reset reaches the other clock only as data through a two-flop cs_sync in the bridge (apb_up from the synchronized presetn, core_up from core_live), and the synchronized presetn also clears core_up's synchronizer in pclk"
 
 [[crossing]]
 scheme = "qualified"
