@@ -279,6 +279,11 @@ own-checks:
 # register comparison, which start each copy apart from its original
 	@$(call own_check,clone_copies,DESIGN_DB=$(FLOW_FINAL)/6_final.odb $(OPENROAD) scripts/check_clone_copies.tcl)
 
+# Paths from the core's clear through the flops' clear arcs, which sign-off does not time: with
+# core_live low none reaches a memory enable, a bridge register without reset or a core output
+	@$(call own_check,reset_clear_paths,DESIGN_DB=$(FLOW_FINAL)/6_final.odb $(OPENROAD) \
+		scripts/check_reset_clear_paths.tcl,^NOTE with core_live|^(PASS|FAIL))
+
 # The stage C3 change after freeze against the first freeze's combiner and peak tracker
 	@$(call own_check,peak_equivalence,WORK=$(OWN_WORK)/peak_equivalence scripts/check_peak_equivalence.sh)
 
@@ -401,6 +406,11 @@ own-checks-bad:
 # A clock gate copy whose enable is moved to its original's clock
 	@$(call own_bad_case,clone_copies_gate,DESIGN_DB=$(FLOW_FINAL)/6_final.odb EDIT=tests/cases/own/gate_copy_enable_rewired.tcl \
 		$(OPENROAD) scripts/check_clone_copies.tcl,^FAIL .*_copy_[0-9]+: GATE from)
+
+# The reference memory's A_MEN masked by mem_quiet alone, without core_live
+	@$(call own_bad_case,reset_clear_paths,DESIGN_DB=$(FLOW_FINAL)/6_final.odb \
+		EDIT=tests/cases/own/reference_enable_unmasked.tcl $(OPENROAD) scripts/check_reset_clear_paths.tcl, \
+		^FAIL 1 of [0-9]+ protected pins reached by clear paths with core_live low: u_ref_store/u_memory/u_macro/A_MEN$$)
 
 # The bypass flag without its kind term
 	@$(call own_bad_case,peak_equivalence,WORK=$(OWN_BAD_WORK)/peak_equivalence \
