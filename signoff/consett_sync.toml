@@ -145,12 +145,14 @@ committed = "views/SHA256SUMS"
 built = "build/flow/views/SHA256SUMS"
 
 # SECOND BENCHES
-# One-cycle events, hand-overs and idle accesses, beside the locked top-level bench
+# One-cycle events, hand-overs, idle accesses and rst_n in each cycle of an access, beside the
+# locked top-level bench
 [[extra_bench]]
 top = "consett_sync_events_tb"
 files = ["tb/consett_sync_tb_pkg.sv", "tb/consett_sync_events_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=abort", "+test=apb_idle", "+test=bist_edges", "+test=record_ready", "+test=reset_stream", "+test=rate72", "+test=slow_rates"]
+plusargs = ["+test=abort", "+test=apb_idle", "+test=bist_edges", "+test=record_ready", "+test=reset_stream", "+test=rate72", "+test=slow_rates",
+            "+test=reset_access"]
 
 # A core reset in each of the 48 cycles before a record, which spans the correction unit's whole
 # run, each followed by a search whose record is checked. The correction unit's clock stops at

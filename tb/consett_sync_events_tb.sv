@@ -1,4 +1,4 @@
-// Self-checking testbench of the correlator's one-cycle events, hand-overs and idle accesses.
+// Self-checking testbench of the correlator's one-cycle events, hand-overs, idle accesses and resets in an access.
 module consett_sync_events_tb;
   import consett_sync_tb_pkg::*;
 
@@ -66,6 +66,20 @@ module consett_sync_events_tb;
       fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, seen, wanted));
   endfunction
 
+  // RANDOM NUMBERS
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
   task automatic finish_run();
     if (error_count == 0)
       $display("BENCH PASS");
@@ -97,12 +111,17 @@ module consett_sync_events_tb;
   end
 
   longint pclk_edges = 0;
+  real    pclk_edge_time = 0.0;
+  real    clk_edge_time = 0.0;
 
-  always @(posedge pclk)
+  always @(posedge pclk) begin
     pclk_edges = pclk_edges + 1;
+    pclk_edge_time = $realtime;
+  end
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    clk_edge_time = $realtime;
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
       finish_run();
@@ -296,18 +315,23 @@ module consett_sync_events_tb;
   end
 
   // CLK-DOMAIN MONITOR
-  int  core_edges_since_reset = 0;
-  real rst_n_fall_time = -1.0;
-  bit  checks_on = 1'b0;
-
-  always @(negedge rst_n)
-    rst_n_fall_time = $realtime;
+  // The core takes rst_n at clk edges, so the monitor counts the edges since the level that
+  // the last edge sampled began
+  logic rst_n_level = 1'b0;
+  int   rst_n_edges = 0;
+  logic ready_before_fall = 1'b0;
+  bit   checks_on = 1'b0;
 
   always @(posedge clk)
-    if (!rst_n)
-      core_edges_since_reset = 0;
-    else if (core_edges_since_reset < 1000)
-      core_edges_since_reset = core_edges_since_reset + 1;
+    if (rst_n !== rst_n_level) begin
+      rst_n_level = rst_n;
+      rst_n_edges = 1;
+    end else if (rst_n_edges < 1000)
+      rst_n_edges = rst_n_edges + 1;
+
+  function automatic int edges_since_rise();
+    return rst_n_level ? rst_n_edges : 0;
+  endfunction
 
   always @(negedge clk) begin
     beat_taken = s_axis_tvalid && s_axis_tready === 1'b1 && rst_n;
@@ -319,14 +343,20 @@ module consett_sync_events_tb;
     accepted_history[cycle % 16384] = stream_accepted;
 
     if (checks_on) begin
-      if (!rst_n && $realtime - rst_n_fall_time > 0.0005) begin
+      if (!rst_n_level && rst_n_edges >= RST_N_CLEAR_EDGE) begin
         if (s_axis_tready !== 1'b0)
-          fail("s_axis_tready is not 0 during rst_n");
+          fail($sformatf("s_axis_tready is not 0 at edge %0d after rst_n fell", rst_n_edges));
         if (corr_valid !== 1'b0)
-          fail("corr_valid is not 0 during rst_n");
-      end else if (rst_n) begin
-        if (core_edges_since_reset >= 3 && s_axis_tready !== 1'b1)
-          fail($sformatf("s_axis_tready is not 1 %0d cycles after rst_n rose", core_edges_since_reset));
+          fail($sformatf("corr_valid is not 0 at edge %0d after rst_n fell", rst_n_edges));
+        if (irq !== 1'b0)
+          fail($sformatf("irq is not 0 at edge %0d after rst_n fell", rst_n_edges));
+      end else if (!rst_n_level && s_axis_tready !== ready_before_fall)
+        fail($sformatf("s_axis_tready changed at edge %0d after rst_n fell, before the core's clear", rst_n_edges));
+      else if (rst_n_level && rst_n_edges >= RST_N_READY_EDGE && s_axis_tready !== 1'b1)
+        fail($sformatf("s_axis_tready is not 1 at edge %0d after rst_n rose", rst_n_edges));
+      else if (rst_n_level && rst_n_edges < RST_N_READY_EDGE && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is 1 at edge %0d after rst_n rose", rst_n_edges));
+      if (rst_n) begin
         if (record_waiting && corr_valid !== 1'b1)
           fail("corr_valid fell without a cycle of corr_ready");
         else if (record_waiting && corr_data !== record_waiting_data)
@@ -335,6 +365,8 @@ module consett_sync_events_tb;
           fail("corr_valid still high after the record was taken");
       end
     end
+    if (rst_n_level)
+      ready_before_fall = s_axis_tready;
 
     // Values at this falling edge are those that the next rising edge samples
     if (corr_valid === 1'b1 && corr_valid_before !== 1'b1) begin
@@ -867,18 +899,17 @@ module consett_sync_events_tb;
       #(release_phases[i] * clk_period);
       rst_n = 1'b1;
       stream_on = 1'b1;
-      // At a falling edge the next rising edge is number core_edges_since_reset + 1, and
-      // s_axis_tready must have risen by the third
+      // At a falling edge the next rising edge is number edges_since_rise() + 1
       ready_edge = -1;
-      while (core_edges_since_reset < 6) begin
+      while (edges_since_rise() < RST_N_READY_EDGE + 2) begin
         @(negedge clk);
         if (s_axis_tvalid !== 1'b1)
-          fail($sformatf("no beat offered at edge %0d after rst_n rose", core_edges_since_reset + 1));
+          fail($sformatf("no beat offered at edge %0d after rst_n rose", edges_since_rise() + 1));
         if (ready_edge < 0 && s_axis_tready === 1'b1)
-          ready_edge = core_edges_since_reset;
+          ready_edge = edges_since_rise();
       end
-      if (ready_edge < 0 || ready_edge > 3)
-        fail($sformatf("s_axis_tready rose at edge %0d after rst_n rose", ready_edge));
+      if (ready_edge != RST_N_READY_EDGE)
+        fail($sformatf("s_axis_tready rose at edge %0d after rst_n rose, expected edge %0d", ready_edge, RST_N_READY_EDGE));
       wait_clk(200);
       stream_on = 1'b0;
 
@@ -1018,6 +1049,155 @@ module consett_sync_events_tb;
     end
   endtask
 
+  // RUN: RST_N IN EACH CYCLE OF AN ACCESS
+  // Offsets count clk edges from the one at which the request's toggle is first sampled in
+  // clk to the first that samples rst_n low. They run from before the core can take the
+  // request to past its answer.
+  localparam int RESET_FIRST_OFFSET = -1;
+  localparam int RESET_LAST_OFFSET  = 12;
+  localparam int RESET_OFFSETS      = RESET_LAST_OFFSET - RESET_FIRST_OFFSET + 1;
+  localparam int RESET_PASSES       = 2;
+
+  logic [31:0] reference_words [0:REFERENCE_WORDS-1];
+
+  // Waits for the setup phase of the next access, then lets rst_n fall alone at a random
+  // point of the cycle before the edge given by the offset, for the minimum length
+  task automatic reset_at_offset(int offset);
+    real setup_edge;
+    real crossing_edge;
+    real fall_time;
+    wait (psel === 1'b1 && penable === 1'b0);
+    setup_edge = pclk_edge_time + PCLK_PERIOD_NS;
+    crossing_edge = clk_edge_time;
+    while (crossing_edge <= setup_edge)
+      crossing_edge = crossing_edge + clk_period;
+    fall_time = crossing_edge + (real'(offset) - 1.0 + real'(random_range(50, 950)) / 1000.0) * clk_period;
+    if (fall_time <= $realtime)
+      fail($sformatf("rst_n for offset %0d due before the setup phase was seen", offset));
+    else
+      #(fall_time - $realtime);
+    rst_n = 1'b0;
+    #(reset_length());
+    rst_n = 1'b1;
+  endtask
+
+  task automatic expect_reference_word(int word, string when);
+    expect_register(reference_address(word), reference_words[word], $sformatf("REFERENCE[%0d] %s", word, when));
+  endtask
+
+  // Kind 0 writes a reference word, kind 1 reads one and kind 2 reads NOMINAL
+  function automatic string access_name(int kind);
+    if (kind == 0)
+      return "reference write";
+    if (kind == 1)
+      return "reference read";
+    return "NOMINAL read";
+  endfunction
+
+  task automatic reset_trial(int kind, int offset, output bit refused);
+    string       when;
+    logic [31:0] old;
+    logic [31:0] value;
+    logic [31:0] data;
+    int          word;
+    bit          error;
+    word = random_range(1, REFERENCE_WORDS - 2);
+    old = reference_words[word];
+    value = random_word();
+    if (kind == 0 && value == reference_words[word])
+      value = ~value;
+    // The memory's output then holds another word, so a read masked at the memory
+    // but answered would show
+    if (kind == 1)
+      expect_reference_word(word + 1, "before a reset trial");
+    if (kind == 2) begin
+      value = 32'(random_range(1, 4095));
+      write_register(ADDR_NOMINAL, value);
+    end
+
+    fork
+      if (kind == 0)
+        apb_transfer(1'b1, reference_address(word), value, 1, data, error);
+      else if (kind == 1)
+        apb_transfer(1'b0, reference_address(word), '0, 1, data, error);
+      else
+        apb_transfer(1'b0, ADDR_NOMINAL, '0, 1, data, error);
+      reset_at_offset(offset);
+    join
+    refused = error;
+    when = $sformatf("after rst_n at offset %0d of a %s", offset, access_name(kind));
+
+    // ANSWER
+    if (kind != 0 && error && data !== 32'h0)
+      fail($sformatf("%s refused with rst_n at offset %0d returned 0x%08h", access_name(kind), offset, data));
+    if (kind == 1 && !error && data !== reference_words[word])
+      fail($sformatf("reference read with rst_n at offset %0d returned 0x%08h, REFERENCE[%0d] is 0x%08h", offset, data, word, reference_words[word]));
+    if (kind == 2 && !error && data !== value)
+      fail($sformatf("NOMINAL read with rst_n at offset %0d returned 0x%08h, not 0x%08h", offset, data, value));
+
+    // READ-BACK
+    wait_pclk(RST_N_ACCEPTED_EDGE);
+    if (kind == 0) begin
+      read_register(reference_address(word), data);
+      if (!error && data !== value)
+        fail($sformatf("reference write answered without pslverr at offset %0d left REFERENCE[%0d] 0x%08h, not 0x%08h",
+                       offset, word, data, value));
+      if (error && data !== old)
+        fail($sformatf("reference write answered with pslverr at offset %0d changed REFERENCE[%0d] from 0x%08h to 0x%08h",
+                       offset, word, old, data));
+      reference_words[word] = data;
+    end else
+      expect_reference_word(word, when);
+    expect_reference_word(word - 1, when);
+    expect_reference_word(word + 1, when);
+    expect_reference_word(0, when);
+    expect_register(ADDR_NOMINAL, 32'h0, {"NOMINAL ", when});
+  endtask
+
+  task automatic test_reset_access();
+    int    refusals [0:2][0:RESET_OFFSETS-1];
+    int    last_refused;
+    int    first_answered;
+    bit    refused;
+    $display("run reset_access covers DR-6 (rst_n alone in each clk cycle of a reference write, a reference read and a register read, from the crossing of the request to after its answer, then the word, its neighbours and word 0 read back)");
+    for (int w = 0; w < REFERENCE_WORDS; w++) begin
+      reference_words[w] = random_word();
+      write_register(reference_address(w), reference_words[w]);
+    end
+    for (int kind = 0; kind < 3; kind++)
+      for (int i = 0; i < RESET_OFFSETS; i++)
+        refusals[kind][i] = 0;
+
+    for (int pass = 0; pass < RESET_PASSES; pass++)
+      for (int i = 0; i < RESET_OFFSETS; i++)
+        for (int kind = 0; kind < 3; kind++) begin
+          reset_trial(kind, RESET_FIRST_OFFSET + i, refused);
+          if (refused)
+            refusals[kind][i] = refusals[kind][i] + 1;
+        end
+
+    // The first offset comes before the core can take the request, the last after its answer
+    for (int kind = 0; kind < 3; kind++) begin
+      if (refusals[kind][0] != RESET_PASSES)
+        fail($sformatf("%s answered with rst_n at offset %0d", access_name(kind), RESET_FIRST_OFFSET));
+      if (refusals[kind][RESET_OFFSETS - 1] != 0)
+        fail($sformatf("%s refused with rst_n at offset %0d", access_name(kind), RESET_LAST_OFFSET));
+      last_refused = RESET_FIRST_OFFSET;
+      first_answered = RESET_LAST_OFFSET;
+      for (int i = 0; i < RESET_OFFSETS; i++) begin
+        if (refusals[kind][i] > 0)
+          last_refused = RESET_FIRST_OFFSET + i;
+        if (refusals[kind][RESET_OFFSETS - 1 - i] < RESET_PASSES)
+          first_answered = RESET_LAST_OFFSET - i;
+      end
+      $display("%s: pslverr with rst_n up to offset %0d, answered from offset %0d, %0d trials at each of offsets %0d to %0d",
+               access_name(kind), last_refused, first_answered, RESET_PASSES, RESET_FIRST_OFFSET, RESET_LAST_OFFSET);
+    end
+
+    for (int w = 0; w < REFERENCE_WORDS; w++)
+      expect_reference_word(w, "at the end of the run");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1044,6 +1224,7 @@ module consett_sync_events_tb;
       "reset_stream": test_reset_stream();
       "rate72": test_rate72();
       "slow_rates": test_slow_rates();
+      "reset_access": test_reset_access();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(10);

@@ -149,17 +149,18 @@ module consett_sync_tb;
   end
 
   // RESETS
-  int  core_edges_since_reset = 0;
-  real rst_n_fall_time = -1.0;
-
-  always @(negedge rst_n)
-    rst_n_fall_time = $realtime;
+  // The core takes rst_n at clk edges, so the monitor counts the edges since the level that
+  // the last edge sampled began
+  logic rst_n_level = 1'b0;
+  int   rst_n_edges = 0;
+  logic ready_before_fall = 1'b0;
 
   always @(posedge clk)
-    if (!rst_n)
-      core_edges_since_reset = 0;
-    else if (core_edges_since_reset < 1000)
-      core_edges_since_reset = core_edges_since_reset + 1;
+    if (rst_n !== rst_n_level) begin
+      rst_n_level = rst_n;
+      rst_n_edges = 1;
+    end else if (rst_n_edges < 1000)
+      rst_n_edges = rst_n_edges + 1;
 
   function automatic real reset_length();
     real clk_length;
@@ -234,22 +235,28 @@ module consett_sync_tb;
     end
 
     if (checks_on) begin
-      if (!rst_n && $realtime - rst_n_fall_time > 0.0005) begin
+      if (!rst_n_level && rst_n_edges >= RST_N_CLEAR_EDGE) begin
         if (s_axis_tready !== 1'b0)
-          fail("s_axis_tready is not 0 during rst_n");
+          fail($sformatf("s_axis_tready is not 0 at edge %0d after rst_n fell", rst_n_edges));
         if (corr_valid !== 1'b0)
-          fail("corr_valid is not 0 during rst_n");
+          fail($sformatf("corr_valid is not 0 at edge %0d after rst_n fell", rst_n_edges));
         if (irq !== 1'b0)
-          fail("irq is not 0 during rst_n");
-      end else if (rst_n) begin
-        if (core_edges_since_reset >= 3 && s_axis_tready !== 1'b1)
-          fail("s_axis_tready is not 1 with the core out of reset");
+          fail($sformatf("irq is not 0 at edge %0d after rst_n fell", rst_n_edges));
+      end else if (!rst_n_level && s_axis_tready !== ready_before_fall)
+        fail($sformatf("s_axis_tready changed at edge %0d after rst_n fell, before the core's clear", rst_n_edges));
+      else if (rst_n_level && rst_n_edges >= RST_N_READY_EDGE && s_axis_tready !== 1'b1)
+        fail($sformatf("s_axis_tready is not 1 at edge %0d after rst_n rose", rst_n_edges));
+      else if (rst_n_level && rst_n_edges < RST_N_READY_EDGE && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is 1 at edge %0d after rst_n rose", rst_n_edges));
+      if (rst_n) begin
         if (record_held && corr_valid !== 1'b1)
           fail("corr_valid fell without a cycle of corr_ready");
         else if (record_held && corr_data !== record_held_data)
           fail($sformatf("corr_data changed while waiting for corr_ready: 0x%016h to 0x%016h", record_held_data, corr_data));
       end
     end
+    if (rst_n_level)
+      ready_before_fall = s_axis_tready;
 
     if (corr_valid === 1'b1 && corr_valid_before !== 1'b1) begin
       records_presented = records_presented + 1;

@@ -62,8 +62,13 @@ package consett_sync_tb_pkg;
   localparam int PRESETN_SYNC_EDGES     = 2;
   localparam int PRESETN_REFUSED_EDGES  = 4;
   localparam int PRESETN_ACCEPTED_EDGE  = 5;
-  localparam int RST_N_REFUSED_EDGES    = 2;
-  localparam int RST_N_ACCEPTED_EDGE    = 4;
+  localparam int RST_N_REFUSED_EDGES    = 3;
+  localparam int RST_N_ACCEPTED_EDGE    = 6;
+
+  // CLK EDGES AFTER RST_N CHANGES
+  // Edge 1 is the first at or after the change at the port
+  localparam int RST_N_CLEAR_EDGE = 4;   // stream, record and irq outputs 0 from here after the fall
+  localparam int RST_N_READY_EDGE = 6;   // s_axis_tready rises here after the rise
 
   // RECORD LATENCY AFTER THE WINDOW READS
   localparam int RECORD_LATENCY             = 64;
