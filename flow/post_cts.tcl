@@ -177,6 +177,71 @@ estimate_parasitics -placement
 # Setup and hold at both corners. The flow SDC leaves scan_en free, so the shift paths get hold
 # repair here too.
 repair_timing_helper
+
+# REBUFFER CHAINS
+# Setup repair can string rebuffer cells in series on one net and then fail on that path: in
+# run R15 at commit 618c058, 50 in a row in the correction unit's divider read -1.51 ns at
+# global route. Chains of four or more are taken out, and setup is repaired again without
+# buffering, then hold.
+proc rebuffer_cell {inst} {
+  expr {[string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+}
+
+proc next_in_chain {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [rebuffer_cell [lindex $loads 0]]} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
+proc rebuffer_chains {block min_length} {
+  set followers {}
+  foreach inst [$block getInsts] {
+    if {[rebuffer_cell $inst]} {
+      set next [next_in_chain $inst]
+      if {$next ne ""} {
+        dict set followers [$next getName] 1
+      }
+    }
+  }
+  set names {}
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {![rebuffer_cell $inst] || [dict exists $followers [$inst getName]]} continue
+    set chain [list [$inst getName]]
+    set current $inst
+    while {[set next [next_in_chain $current]] ne ""} {
+      lappend chain [$next getName]
+      set current $next
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+      incr chains
+    }
+  }
+  utl::info FLW 934 "[llength $names] rebuffer cells in $chains chains of $min_length or more."
+  return $names
+}
+
+set chain_cells [rebuffer_chains $block 4]
+# remove_buffers with no argument would strip every buffer, the clock tree too
+if {[llength $chain_cells] > 0} {
+  remove_buffers {*}$chain_cells
+  estimate_parasitics -placement
+  repair_timing_helper -setup -skip_buffering
+  repair_timing_helper -hold
+  rebuffer_chains $block 4
+}
 detailed_placement
 check_placement -verbose
 global_connect
