@@ -65,9 +65,13 @@ module capture_equivalence (
     .capture_sample (frozen_sample)
   );
 
+  // live is held high, since the frozen unit has no such input, and rst_n alone resets the
+  // unit here. In the top live is low from one edge before the core reset to one edge after
+  // its release, so s_axis_tready rises one edge later than the frozen unit's.
   cs_capture u_capture (
     .clk            (clk),
     .rst_n          (rst_n),
+    .live           (1'b1),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (tready),

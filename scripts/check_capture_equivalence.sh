@@ -34,8 +34,9 @@ sed -i "s/^module cs_capture\\b/module cs_capture_frozen/" "$work/frozen_capture
 grep -q "^module cs_capture_frozen" "$work/frozen_capture.sv" || fail "no module cs_capture at commit $frozen"
 
 # CAPTURE UNIT
-# k-induction from a reset at the first edge, with every input free but the store length
-# of a request, which the harness holds to 1 to 4,096 and proves of the sequencer
+# k-induction from a reset at the first edge, with every input free but live, which the harness
+# holds high, and the store length of a request, which it holds to 1 to 4,096 and proves of the
+# sequencer
 cat > "$work/capture_equivalence.sby" << SBY
 [options]
 mode prove
@@ -58,7 +59,7 @@ SBY
 sby -f -j 2 --prefix "$work/run" "$work/capture_equivalence.sby" > "$work/sby.log" 2>&1
 status=$(cat "$work/run/status" 2>/dev/null)
 if [[ $status == PASS* ]]; then
-  echo "PASS capture: equal to commit $frozen's at every output, by k-induction of depth 4"
+  echo "PASS capture: equal to commit $frozen's at every output with live high, by k-induction of depth 4"
 else
   echo "FAIL capture: ${status:-no status}, see $work/run/logfile.txt"
   grep -h -m 1 -o 'failed assertion .*' "$work/run/logfile.txt"
