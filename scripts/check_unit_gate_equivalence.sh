@@ -39,10 +39,11 @@ done
 
 # BOTH UNITS
 # Each gated unit beside its frozen copy on the kit gate's latch, from a reset at the first edge
-# with every input free. BIST is proved by property-directed reachability, which needs no
-# invariant of its port history. The correction harness states its own invariants, so that
-# k-induction closes, and the depth of 20 steps (10 clock cycles) lets the base case reach a
-# record that waits for corr_ready. Its widest sum has 26 bits, so Yices serves.
+# with every input free but the correction unit's live, which is held high. BIST is proved by
+# property-directed reachability, which needs no invariant of its port history. The correction
+# harness states its own invariants, so that k-induction closes, and the depth of 20 steps
+# (10 clock cycles) lets the base case reach a record that waits for corr_ready. Its widest sum
+# has 26 bits, so Yices serves.
 cat > "$work/unit_gate_equivalence.sby" << SBY
 [tasks]
 bist
@@ -82,7 +83,7 @@ for task in bist correction; do
     if [[ $task == bist ]]; then
       echo "PASS bist: equal to commit $frozen's at every output, the memory port registers while bist_active and bist_dout for requests made while A_BIST_EN is high, by property-directed reachability"
     else
-      echo "PASS correction: equal to commit $frozen's at every output, by k-induction of depth 20"
+      echo "PASS correction: equal to commit $frozen's at every output with live high, by k-induction of depth 20"
     fi
   else
     echo "FAIL $task: ${status:-no status}, see $work/run_$task/logfile.txt"

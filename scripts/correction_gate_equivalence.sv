@@ -58,9 +58,13 @@ module correction_gate_equivalence (
     .result          (frozen_result)
   );
 
+  // live is held high, since the frozen unit has no such input. In the top it is low only
+  // from one edge before the core reset to one edge after its release, where corr_valid
+  // loads the 0 that the reset gives it.
   cs_correction u_correction (
     .clk             (clk),
     .rst_n           (rst_n),
+    .live            (1'b1),
     .scan_en         (scan_en),
     .best_metric     (best_metric),
     .best_offset     (best_offset),
