@@ -32,16 +32,17 @@ rtl_files=$(for file in cs_sync.sv cs_reset_sync.sv cs_apb_bridge.sv; do echo -n
 
 # NETLIST
 # The harness is flattened to generic gates and three kinds of flop. Each flop becomes a model that
-# delays its D input, and the first stage of every cs_sync is marked for the crossing bound.
+# delays its D input. The first stage of every cs_sync and of the core reset's synchronizer,
+# which takes rst_n as data, is marked for the 7.0 ns bound on its D path.
 cat > "$work/synthesize.ys" << EOF
 read_slang --top apb_reset_race_harness $rtl_files $harness
 synth -flatten -top apb_reset_race_harness
 dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFF_PN0_ 01 -cell \$_DFF_PN1_ 01
 opt_clean
-select -set first_stages w:*_sync.stage_1 %ci1 t:\$_DFF_* %i
+select -set first_stages w:*_sync.stage_1 w:u_core_reset.stage_1 %u %ci1 t:\$_DFF_* %i
 chtype -map \$_DFF_P_ delayed_flop -map \$_DFF_PN0_ delayed_flop_clear -map \$_DFF_PN1_ delayed_flop_set
 setparam -set FIRST_STAGE 1 @first_stages
-select -assert-count 4 r:FIRST_STAGE=1
+select -assert-count 5 r:FIRST_STAGE=1
 select -assert-none t:* t:delayed_flop* %d t:\$_*_ %d
 select -assert-none t:\$_DFF* t:\$_SDFF* t:\$_ALDFF* t:\$_DLATCH* t:\$_SR_*
 tee -q -o $work/flops.txt select -count t:delayed_flop*

@@ -20,6 +20,7 @@ module apb_reset_race_harness (
 );
 
   logic        core_rst_n;
+  logic        core_live;
   logic        apb_rst_n;
   logic [13:0] core_address;
   logic        core_write;
@@ -29,18 +30,22 @@ module apb_reset_race_harness (
   logic [31:0] registers [2];
 
   // RESETS
-  cs_reset_sync u_core_reset (
+  cs_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (1'b0),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .live      (core_live)
   );
 
   cs_reset_sync u_apb_reset (
     .clk       (pclk),
     .rst_n_in  (presetn),
     .test_mode (1'b0),
-    .rst_n_out (apb_rst_n)
+    .rst_n_out (apb_rst_n),
+    .live      ()
   );
 
   // APB BRIDGE
@@ -49,6 +54,7 @@ module apb_reset_race_harness (
     .apb_rst_n    (apb_rst_n),
     .clk          (clk),
     .core_rst_n   (core_rst_n),
+    .core_live    (core_live),
     .paddr        (paddr),
     .psel         (psel),
     .penable      (penable),

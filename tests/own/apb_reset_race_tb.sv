@@ -146,8 +146,13 @@ module apb_reset_race_tb;
   end
 
   // WRITES PERFORMED
-  // Sampled before each clk edge, at which the write takes effect
+  // Sampled before each clk edge, at which the write takes effect, from the fifth edge of a trial.
+  // rst_n is low from the trial's start and reaches the core's clear only at the fourth edge, so
+  // until then the core model holds the previous trial's idle state, unknown at power-up.
+  localparam integer CLEAR_EDGE = 4;
+
   reg         trial_active = 1'b0;
+  integer     trial_edges;
   reg         performed_unknown;
   integer     performed_count;
   reg  [13:0] performed_address [0:LOG_SIZE-1];
@@ -155,7 +160,9 @@ module apb_reset_race_tb;
   real        performed_time [0:LOG_SIZE-1];
 
   always @(posedge clk) begin
-    if (trial_active) begin
+    if (trial_active && trial_edges < CLEAR_EDGE) begin
+      trial_edges = trial_edges + 1;
+    end else if (trial_active) begin
       if (write_performed === 1'b1) begin
         if (performed_count < LOG_SIZE) begin
           performed_address[performed_count] = write_address;
@@ -285,6 +292,7 @@ module apb_reset_race_tb;
       reset_fallen = 1'b0;
       reset_released = 1'b0;
       take_watch = 1'b0;
+      trial_edges = 0;
       trial_active = 1'b1;
       clocks_on = 1'b1;
       ->clocks_start;
