@@ -347,7 +347,8 @@ own-checks-bad:
 		&& WORK=$(OWN_BAD_WORK)/scan_shift scripts/sim_scan_shift.sh $(OWN_BAD_WORK)/scan_bridged.v \
 		$(FLOW_REPORTS)/scan_chains.txt,^FAIL chain 2: [0-9]+ flops from scan_in\[2\])
 
-# corr_valid without its reset, in the final netlist and in the RTL
+# corr_valid without its reset and its clear while core_live is low, in the final netlist and in
+# the RTL
 	@$(call own_bad_case,four_state,python3 tests/cases/own/corr_valid_reset_open.py $(FLOW_FINAL)/6_final.v \
 		$(OWN_BAD_WORK)/corr_valid_reset_open.v \
 		&& WORK=$(OWN_BAD_WORK)/four_state scripts/sim_four_state.sh netlist $(OWN_BAD_WORK)/corr_valid_reset_open.v, \

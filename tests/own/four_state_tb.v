@@ -55,8 +55,8 @@ module four_state_tb;
   );
 
   // RESETS
-  // Both resets are held for eight pclk periods, longer than the specification's minimum, and
-  // released apart from any clock edge
+  // Both resets are held until the eleventh pclk edge (218 ns), longer than the specification's
+  // minimum of 10 pclk and 29 clk periods (210 ns), and released apart from any clock edge
   localparam integer CHECK_FROM = 3;
   localparam integer CLK_CYCLES = 400;
   localparam integer PCLK_CYCLES = 150;
@@ -69,15 +69,16 @@ module four_state_tb;
     #2;
     rst_n = 1'b0;
     presetn = 1'b0;
-    repeat (8) @(posedge pclk);
+    repeat (11) @(posedge pclk);
     #1;
     rst_n = 1'b1;
     presetn = 1'b1;
   end
 
   // CORE OUTPUTS
-  // Checked mid-cycle from the third clk edge after rst_n rises, the first edge after the reset
-  // synchronizer's second stage has released
+  // Checked mid-cycle from the third clk edge after rst_n rises. rst_n is taken at clk edges,
+  // so the core's clear is released at the fourth edge and core_live rises at the fifth, and the
+  // outputs are checked while the clear still holds them and from their first loads after it.
   integer clk_edge = 0;
 
   initial begin
@@ -105,6 +106,8 @@ module four_state_tb;
   endtask
 
   // APB OUTPUTS
+  // Checked from the third pclk edge after presetn rises, the first edge after its synchronizer
+  // has released
   integer pclk_edge = 0;
 
   initial begin
