@@ -40,6 +40,9 @@ module correction_reset_tb;
   // The record's last cycles are swept from this many cycles before corr_valid
   localparam int SWEEP_CYCLES = 48;
 
+  // rst_n is taken at clk edges and reaches the core's clear at the fourth edge after it falls
+  localparam int CLEAR_EDGES = 4;
+
   real   clk_period = 7.233;
   int    error_count = 0;
   string case_name = "small";
@@ -153,16 +156,25 @@ module correction_reset_tb;
     end
   endtask
 
+  // corr_valid is watched until the clear has landed
   task automatic reset_core();
     rst_n = 1'b0;
-    #(RESET_CLK_PERIODS * clk_period + RESET_PCLK_PERIODS * PCLK_PERIOD_NS);
+    fork
+      #(RESET_CLK_PERIODS * clk_period + RESET_PCLK_PERIODS * PCLK_PERIOD_NS);
+      repeat (CLEAR_EDGES + 1) begin
+        next_clk();
+        if (corr_valid !== 1'b0) begin
+          fail("record after the fall of rst_n");
+        end
+      end
+    join
     rst_n = 1'b1;
     repeat (RST_N_ACCEPTED_EDGE + 2) next_pclk();
   endtask
 
   // SEARCH
-  // One beat a cycle from the START write's pready. With reset_after above 0 the core reset
-  // falls that many cycles after the last capture beat, and no record may follow.
+  // One beat a cycle from the START write's pready. With reset_after above 0 rst_n falls that
+  // many cycles after the last capture beat, and no record may follow.
   longint record_cycle;
 
   task automatic search(longint reset_after);
@@ -214,8 +226,9 @@ module correction_reset_tb;
 
     search(0);
     $display("record %0d cycles after the capture", record_cycle);
+    // The clear lands d cycles before the record, CLEAR_EDGES after the fall of rst_n
     for (longint d = SWEEP_CYCLES; d >= 1 && error_count == 0; d--) begin
-      search(record_cycle - d);
+      search(record_cycle - d - CLEAR_EDGES);
       search(0);
     end
 
