@@ -249,7 +249,7 @@ The second makes the combiner lane's circulating sums a packed array. As an unpa
 
 A third change, for the same reason, makes the peak tracker's two metric rows of stage C4 (``metric_sum`` and ``metric_carry``) packed arrays. As unpacked arrays, synthesis mapped them as a memory and dropped the carry row's two constant low bits, after which it named the 21 live flops ``metric_carry[0][1..21]`` while they held the RTL's bits 2 to 22. The sign-off comparison of R08's netlist with the RTL then found 1,331 registers behind that row different from the RTL. As packed arrays, synthesis names the flops ``metric_carry[2..22]``; the sign-off comparison of the synthesized netlist of 45b63a3 with the RTL passes all its items, and on R09's final netlist every register's next state is proved equal to the RTL's. The function is unchanged: the same proof of the peak tracker against the first freeze passes.
 
-A fourth change narrows the capture unit's held last sample (``held_last``) and its store-stage copy from 13 to 12 bits. The sign-off comparison of R11's final netlist with the RTL proved 6,100 of 6,101 registers' next states and left one compare point, ``u_capture.held_last[12]``, undecided, so that it rested on random runs, not on a proof. That register has no reset and loads only with a store request, and its bit 12 is 0 after every request, since the sequencer asks for 4,096 or 1,536 samples and the last sample's index is below 4,096. The last sample is now the low 12 bits of the length less one, which gives 4,095 for 4,096, and the final-beat compare extends it with a zero bit 12. A proof holds the new capture unit to the first freeze's at every output from reset, for any input sequence and any length of 1 to 4,096 at a request, with the registers without reset starting arbitrary in each copy (k-induction of depth 4), and shows that the sequencer drives only its two lengths; the proof fails on a last sample taken without the decrement. The sign-off comparison of the synthesized netlist with the changed RTL then proved every output and all 5,965 registers' next states, with no point left undecided and no random runs. The function is unchanged.
+A fourth change narrows the capture unit's held last sample (``held_last``) and its store-stage copy from 13 to 12 bits. The sign-off comparison of R11's final netlist with the RTL proved 6,100 of 6,101 registers' next states and left one compare point, ``u_capture.held_last[12]``, undecided, so that it rested on random runs, not on a proof. That register has no reset and loads only with a store request, and its bit 12 is 0 after every request, since the sequencer asks for 4,096 or 1,536 samples and the last sample's index is below 4,096. The last sample is now the low 12 bits of the length less one, which gives 4,095 for 4,096, and the final-beat compare extends it with a zero bit 12. A proof holds the new capture unit to the first freeze's at every output from reset, for any input sequence and any length of 1 to 4,096 at a request, with the registers without reset starting arbitrary in each copy and ``live`` held high, since the frozen unit has no such input (k-induction of depth 4), and shows that the sequencer drives only its two lengths; the proof fails on a last sample taken without the decrement. The sign-off comparison of the synthesized netlist with the changed RTL then proved every output and all 5,965 registers' next states, with no point left undecided and no random runs. The function is unchanged.
 
 A fifth change, for power, puts the BIST port registers and the correction unit behind unit clock gates. Sign-off's power check on R12's layout gives 94.1 mW on the workload, and the power breakdown of that layout puts the BIST unit's 121 flops at about 0.8 mW (6.4 uW each) and the correction unit's 262 at about 1.6 mW (6.0 uW each). Both units are clocked every cycle and have nothing to do for most of the search. Each gate is a ``cs_clock_gate`` with its test enable on ``scan_en``, which now reaches both units.
 
@@ -268,7 +268,7 @@ A fifth change, for power, puts the BIST port registers and the correction unit 
 
 In BIST the five registers that sample ``bist_en`` keep their clock. Each enable is either a level that its source holds until the unit answers (``bist_en``, the two starts) or a flop beside the gate, and each covers the unit's own pending state: ``bist_active`` stays high until the fall of ``bist_en`` has reached the memories, and ``corr_valid`` holds the correction gate open until the record is taken. Each gate is also open while the core reset is held. The reading of the change (design review, review of the unit clock gates) found that a register behind a gate that stays closed through a reset keeps its power-up value in a two-state simulation that starts with the reset already low, since no falling edge reaches its asynchronous reset. Silicon resets it on the level, but sign-off's gate-level simulation starts from random states, so the gates now pass the clock during reset as the units did without them.
 
-The own check ``unit_gate_equivalence`` holds each gated unit to the unit at commit 52dbd39, side by side on the kit gate's latch model, from a reset at the first clock edge, with every input free afterwards, resets and both starts included, and with the registers without reset starting arbitrary in each copy. The correction unit is equal at every output (k-induction of depth 20 steps, with Yosys-SMTBMC and Yices, since its widest sum has 26 bits). The BIST unit is equal at ``mem_bist_en``, ``mem_quiet``, ``bist_active`` and ``bist_rise`` always, at its memory port registers while ``bist_active`` is high, and at ``bist_dout`` under the condition given in the BIST section (property-directed reachability, ABC's pdr). The check fails with a counterexample on the correction gate without ``corr_valid`` in its enable, where ``corr_valid`` stays high after ``corr_ready`` so that the record would be taken again (at step 15 of the trace), and on the BIST gate enabled by ``bist_en`` alone, where the port registers stop while ``bist_active`` is still high (at step 7).
+The own check ``unit_gate_equivalence`` holds each gated unit to the unit at commit 52dbd39, side by side on the kit gate's latch model, from a reset at the first clock edge, with every input free afterwards, resets and both starts included, and with the registers without reset starting arbitrary in each copy. The correction unit's ``live`` is held high, since the frozen unit has no such input. The correction unit is equal at every output (k-induction of depth 20 steps, with Yosys-SMTBMC and Yices, since its widest sum has 26 bits). The BIST unit is equal at ``mem_bist_en``, ``mem_quiet``, ``bist_active`` and ``bist_rise`` always, at its memory port registers while ``bist_active`` is high, and at ``bist_dout`` under the condition given in the BIST section (property-directed reachability, ABC's pdr). The check fails with a counterexample on the correction gate without ``corr_valid`` in its enable, where ``corr_valid`` stays high after ``corr_ready`` so that the record would be taken again (at step 15 of the trace), and on the BIST gate enabled by ``bist_en`` alone, where the port registers stop while ``bist_active`` is still high (at step 7).
 
 Function, throughput and cycle timing at the ports are unchanged, apart from ``bist_dout`` where the BIST section leaves it undefined. The sign-off comparison of the synthesized netlist of commit 57a0df2 with its RTL proved all 133 outputs and all 5,965 registers' next states, clocks and resets, with no point left undecided. Sign-off's bench check of that commit passed all twelve runs.
 
