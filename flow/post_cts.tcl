@@ -182,7 +182,9 @@ repair_timing_helper
 # Setup repair can string rebuffer cells in series on one net and then fail on that path: in
 # run R15 at commit 618c058, 50 in a row in the correction unit's divider read -1.51 ns at
 # global route. Chains of four or more are taken out, and setup is repaired again without
-# buffering, then hold.
+# buffering, then hold. remove_buffers finds no instance whose name holds an escaped bracket,
+# so chains inside arrayed instances stay (R15: 51 of 82 cells removed, the 50 in a row among
+# them, and chains of 4 to 10 in two correlator lanes left, as R14 had them).
 proc rebuffer_cell {inst} {
   expr {[string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
 }
