@@ -250,6 +250,10 @@ own-checks:
 # presetn alone around the edge that takes an APB write, on the bridge's netlist with D path delays
 	@$(call own_check,apb_reset_race,WORK=$(OWN_WORK)/apb_reset_race scripts/check_apb_reset_race.sh)
 
+# rst_n alone across a reference write and a register read, on the netlist of the resets, bridge,
+# registers and reference store with flop, clock gate and memory windows
+	@$(call own_check,core_reset_race,WORK=$(OWN_WORK)/core_reset_race scripts/check_core_reset_race.sh)
+
 # Utilization, skew, insertion delay and memory clock offset
 	@$(call own_check,floorplan,DESIGN_DB=$(FLOW_RESULTS)/3_place.odb $(FLOORPLAN_CHECK),utilization|^FAIL|CHECK)
 # The routed utilization is a figure with no target. The floorplan check's verdict on the routed
@@ -358,6 +362,10 @@ own-checks-bad:
 # apb_up cleared by presetn at once, with a request synchronizer of two flops
 	@$(call own_bad_case,apb_reset_race,WORK=$(OWN_BAD_WORK)/apb_reset_race \
 		scripts/check_apb_reset_race.sh tests/cases/own/apb_up_cleared_by_presetn.patch,^FAIL seed [0-9]+ offset -?[0-9.]+ ns: )
+
+# The core's reset asserted at once, as before it was taken at clk edges
+	@$(call own_bad_case,core_reset_race,WORK=$(OWN_BAD_WORK)/core_reset_race \
+		scripts/check_core_reset_race.sh tests/cases/own/core_reset_at_once.patch,^FAIL seed [0-9]+ kind [0-9] offset -?[0-9.]+ ns: )
 
 # A pin on the wrong edge, and bank 0 clocked after the flops
 	@$(call own_bad_case,floorplan,DESIGN_DB=tests/cases/irq_on_west_edge.def $(FLOORPLAN_CHECK), \
