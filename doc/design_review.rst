@@ -40,8 +40,8 @@ Before design work the plan went through independent readings, each given only t
    * - DR-6
      - After ``presetn`` alone the core keeps its toggle and runs a ghost access, and every later read returns the previous access's data. After ``rst_n`` alone a write answered with ``pslverr`` is still performed.
      - high
-     - The handshake stays in the APB reset domain at both ends, and ``rst_n`` clears only what stops the core taking a request. ``presetn`` reaches ``clk`` only as data, through ``apb_up``'s synchronizer, and the request synchronizer has two more stages. A write is acknowledged at the edge that performs it, and a request cut by ``rst_n`` is answered with ``pslverr`` and withdrawn before the core leaves reset. ``pslverr`` until both sides are out of reset and idle, and a minimum reset length of 10 ``pclk`` and 29 ``clk`` periods.
-     - bench reset runs: each reset alone during an access, an access right after each reset, both from a random state, a reset in every cycle of a transfer. Own check ``apb_reset_race``: the bridge's gate netlist with unequal flop delays and ``presetn`` falling across the cycle in which the core takes a write
+     - The handshake stays in the APB reset domain at both ends, and ``rst_n`` clears only what stops the core taking a request. ``rst_n`` is taken at ``clk`` edges, and ``core_live`` masks the memories, the answer and the outputs one edge ahead of the clear. ``presetn`` reaches ``clk`` only as data, through ``apb_up``'s synchronizer, and the request synchronizer has two more stages. A write is acknowledged at the edge that performs it, and a request cut by ``rst_n`` is answered with ``pslverr`` and withdrawn before the core leaves reset. ``pslverr`` until both sides are out of reset and idle, and a minimum reset length of 10 ``pclk`` and 29 ``clk`` periods.
+     - bench reset runs: each reset alone during an access, an access right after each reset, both from a random state, a reset in every cycle of a transfer. Second bench run ``reset_access``: ``rst_n`` alone falling in each ``clk`` cycle of a reference write, a reference read and a register read. Own check ``apb_reset_race``: the bridge's gate netlist with unequal flop delays and ``presetn`` falling across the cycle in which the core takes a write. Own checks ``core_reset_race`` (the same with ``rst_n`` and the memory's setup and hold windows) and ``reset_clear_paths`` (no path from the clear past ``core_live`` on the final netlist)
    * - DR-7
      - ``bist_en`` switches the memories without the idle cycles their datasheet requires, so a search can take BIST data as its own.
      - medium
@@ -239,10 +239,6 @@ The change that brings ``presetn`` into ``clk`` only as data and lengthens the r
      - case
      - read or run
      - verdict
-   * - RV-23
-     - ``rst_n`` alone falls within about 1.5 ns before the ``clk`` edge at which the core writes the reference memory.
-     - ``reference_request``, ``core_request`` and ``register_done`` are cleared asynchronously and drive the memory's enables, its address select and ``core_done``. In a bench with the memory's slow-corner setup and hold windows the write was lost, written with a moving address (the addressed word and word 0 undefined), or performed and answered with ``pslverr``. The specification and the integration notes state the window and that the chip must not assert ``rst_n`` during a reference write, or must reload the memory after it. Not mended in the RTL.
-     - open
    * - RV-24
      - ``clk`` stopped while ``presetn`` is low, or starting only after its release at power-up.
      - ``apb_up`` needs ``clk`` edges to fall, so ``request_seen`` and ``ack_toggle`` keep their values, and when ``clk`` runs again the core repeats the last write from the held registers (seen in the bench). The specification and the integration notes now require both clocks to run while either reset is asserted, from power-up on.
@@ -255,3 +251,45 @@ The change that brings ``presetn`` into ``clk`` only as data and lengthens the r
      - Sentences of the specification, the design review and the constraints.
      - "``rst_n`` clears none of it", "the core's end is cleared synchronously", "no ``clk`` register loads from a signal that ``presetn`` changes asynchronously" without the first stages, the held registers' reason, 70 ns and 36 ns, and two synchronizer stages on the request side. Each is corrected.
      - fixed
+
+Review of the core reset change
+-------------------------------
+
+The change that takes ``rst_n`` into the core at ``clk`` edges and masks the memories, the bridge and the outputs with ``core_live`` (specification, RTL freeze, the eighth change) was read in an independent reading, given the fault that prompted it, the change, every RTL file, both SDCs, the sign-off configuration, the kit's 256x32 memory model and its slow-corner Liberty. In a throwaway Icarus bench of the elaborated RTL with the kit's functional memory model, ``rst_n`` fell at 622 points 0.37 ns apart, from 0 to 230 ns after the setup phase of a reference write and, separately, of a reference read, with 0 and 4.0 ns of delay on the clear for its tree. Every memory word was checked directly after each trial, and one more write afterwards looked for a repeated access. With resets of 210 ns, 498 writes were answered and performed and 124 refused with ``pslverr`` and not performed, 459 reads answered and 163 refused, with no hang, no wrong word and no repeated access, at both clear delays. Gate-level simulation, metastable values and crossing delays were not part of this reading. The own checks ``reset_clear_paths`` and ``core_reset_race`` cover the netlist and the path delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 10
+
+   * - id
+     - case
+     - read or run
+     - verdict
+   * - RV-27
+     - ``corr_data`` and ``bist_dout`` are cleared by the core's clear without ``core_live``.
+     - Both go to 0 at a time in the cycle that timing does not bound. ``corr_valid`` is 0 one edge before, and ``bist_dout`` is defined only in BIST, so a receiver that samples them only when they are defined is safe. The specification and the integration notes say so, in place of "every output changes only at clock edges".
+     - stated
+   * - RV-28
+     - The memories' other inputs, and ``A_BIST_EN``, which the clear reaches.
+     - The kit's model and Liberty check ``A_WEN``, ``A_REN``, the address and the data only while ``A_MEN`` (or ``A_BIST_MEN``) is high, and ``A_BIST_EN`` has no check. Both enables are low at the edges before and after ``A_BIST_EN`` changes, and its clock select chooses between two pins on ``clk``.
+     - holds
+   * - RV-29
+     - The memory write and the acknowledge of one reference write, and a register write at the edge where ``core_live`` falls.
+     - Both sample the same ``core_live``, so a write is performed and answered, or neither. A register write answered with ``pslverr`` there is performed and then cleared by the reset with every register.
+     - holds
+   * - RV-30
+     - Clock gates whose enables come from cleared registers.
+     - The BIST and correction gates are held open by the clear itself, a timed path. The reference store's answer gate can clip a pulse after the clear, and ``ref_rdata`` then reloads before it is read.
+     - holds
+   * - RV-31
+     - ``rst_n`` pulses shorter than the minimum length.
+     - At one ``clk`` cycle the bridge can miss ``core_live`` and leave an access unanswered until ``presetn``, and from 30 to 120 ns a write can be performed twice (the withdrawal is taken as a second request). Resets of 130 ns and more were clean. The specification and the integration notes state that a shorter pulse is outside the specification.
+     - stated
+   * - RV-32
+     - The bridge's wait for a late acknowledge and the minimum length.
+     - The last acknowledge is launched at the edge where ``core_live`` falls, so it reaches ``ack_sync`` at most one cycle after ``core_up`` falls, within the two-cycle wait. The reading's worst case absorbs the withdrawal 183 ns after the fall, against the specification's bound of 211 ns, and the core takes no request before 239 ns.
+     - holds
+   * - RV-33
+     - Power-up with ``rst_n`` low.
+     - The synchronizer's flops have no reset, so the outputs and the memory enables are undefined until the fourth ``clk`` edge. The specification and the integration notes say so.
+     - stated

@@ -134,7 +134,7 @@ The earliest ``clk`` arrival is at the memories, which hang on a branch above th
 Resets
 ------
 
-Both resets are active low and may be asserted asynchronously, in either order and alone. Each is released through a reset synchronizer in its own clock. Each must stay low for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns), with both clocks running while either reset is low, from power-up on. The longest case is ``rst_n`` during an APB access, which needs about 190 ns to withdraw the request on both sides. Do not assert ``rst_n`` while an APB write to the reference memory is in flight, or reload the reference memory after such a reset: a reference write whose ``clk`` edge comes within about 1.5 ns after ``rst_n`` falls can be lost or corrupt the memory, and its answer can disagree with the outcome (specification, Clocks and resets).
+Both resets are active low and may be asserted asynchronously, in either order and alone. ``presetn`` takes effect at once and is released through a reset synchronizer in ``pclk``. ``rst_n`` is taken through a synchronizer in ``clk``, so the core stops four ``clk`` edges after the fall and starts again five edges after the rise. ``s_axis_tready``, ``corr_valid`` and ``irq`` change only at ``clk`` edges. ``corr_data`` and ``bist_dout``, which are defined only while ``corr_valid`` is high and in BIST, go to 0 at the core's clear, at a time within a cycle that timing does not bound, so sample them only when they are defined. At power-up, with ``rst_n`` low and ``clk`` running, the outputs and the memory enables are undefined until the fourth ``clk`` edge. Each reset must stay low for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns), with both clocks running while either reset is low, from power-up on. A shorter ``rst_n`` pulse can leave an APB access unanswered until ``presetn``. The longest case is ``rst_n`` during an APB access, which needs about 211 ns from the fall to withdraw the request on both sides, and the core's later restart leaves about 28 ns of that length to spare.
 
 .. list-table::
    :header-rows: 1
@@ -142,11 +142,11 @@ Both resets are active low and may be asserted asynchronously, in either order a
    * - reset alone
      - effect
    * - ``rst_n``
-     - Resets every ``clk`` register: configuration, status, peak table, record and sequencer. ``s_axis_tready``, ``corr_valid`` and ``irq`` are 0 during the reset, and ``s_axis_tready`` rises within three ``clk`` cycles after it. The memories keep their contents. An APB access in flight ends normally if the core has already performed it, and otherwise with ``pslverr`` and no effect.
+     - Resets every ``clk`` register: configuration, status, peak table, record and sequencer. ``s_axis_tready``, ``corr_valid`` and ``irq`` are 0 from the fourth ``clk`` edge after the fall to the end of the reset, and ``s_axis_tready`` rises at the sixth edge after the rise. The memories keep their contents. An APB access in flight ends normally if the core has already performed it, and otherwise with ``pslverr`` and no effect, wherever the fall lies against the ``clk`` edge.
    * - ``presetn``
      - Resets the APB slave and the core's end of the handshake. The configuration, a search in progress and a waiting record are kept. A write in flight is performed whole or not at all, and no access is repeated after the release.
 
-An APB access in the first cycles after either reset ends is refused with ``pslverr`` until the bridge sees both sides out of reset (about four ``pclk`` cycles). ``test_mode`` bypasses the reset synchronizers, so that the tester controls every reset from the ports.
+An APB access in the first cycles after either reset ends is refused with ``pslverr`` until the bridge sees both sides out of reset (four ``pclk`` edges after ``presetn`` and up to five after ``rst_n``). ``test_mode`` bypasses the reset synchronizers, so that the tester controls every reset from the ports.
 
 Scan
 ----

@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - core reset, active low, asserted asynchronously
+     - core reset, active low, may be asserted asynchronously, taken at ``clk`` edges
    * - west
      - ``s_axis_tdata``
      - in
@@ -160,7 +160,7 @@ Inputs are driven by an ``sg13g2_buf_4``. Outputs are loaded with 10 fF, the eas
 Stream
 ------
 
-``s_axis_tready`` is 1 whenever the core is out of reset, so the stream is never stalled. It is 0 during ``rst_n`` and rises within three ``clk`` cycles after ``rst_n`` rises. A beat is accepted in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both 1. Beats may arrive at any rate up to one per cycle. In use the rate is one beat every 72 cycles.
+``s_axis_tready`` is 1 whenever the core is out of reset, so the stream is never stalled. It falls at the fourth ``clk`` edge after ``rst_n`` falls, stays 0 during the reset and rises at the sixth edge after ``rst_n`` rises (specification, Clocks and resets). A beat is accepted in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both 1. Beats may arrive at any rate up to one per cycle. In use the rate is one beat every 72 cycles.
 
 Record
 ------

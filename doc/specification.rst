@@ -123,14 +123,14 @@ Clocks and resets
 
 All logic but the APB slave runs on ``clk``. Every APB access becomes one request that crosses into ``clk`` on a toggle (``request_toggle``) through a four-flop synchronizer, with its address, direction and data held in ``pclk`` registers (``request_address``, ``request_write``, ``request_wdata``). The core performs the access and answers with ``ack_toggle``, holding ``ack_rdata`` and ``ack_error`` in ``clk`` registers, and the answer ends the APB wait state. Each held register is stable for at least two cycles of the receiving clock before its toggle is seen there, which the crossing bound of 7.0 ns guarantees. The core answers a write in the cycle that performs it, so ``ack_toggle`` changes at the same clock edge that writes the register or memory.
 
-Both resets are asserted asynchronously and released through a reset synchronizer in their own domain. The handshake belongs to the APB reset domain at both ends. ``rst_n`` clears only ``core_busy`` and ``core_request``, which stops the core from taking a request. ``presetn`` clears the ``pclk`` end at once. It reaches ``clk`` only as data, through the two-flop synchronizer that gives ``apb_up``, so ``apb_up`` falls at a ``clk`` edge, and ``request_seen`` and ``ack_toggle`` are cleared synchronously while ``apb_up`` is low. Apart from the synchronizers' first stages, no ``clk`` register loads from a signal that ``presetn`` changes asynchronously. The request synchronizer has two more stages than ``apb_up``'s, so a toggle that ``presetn`` clears reaches the core no earlier than the fall of ``apb_up``, which masks it. That holds even when the two first stages see their changes a ``clk`` edge apart, since the crossing bound of 7.0 ns is under one ``clk`` period. The core copies a request into its own registers as it takes it, so every decode starts from ``clk`` registers. Each side sees the other's reset through a synchronizer, and the bridge answers with ``pslverr`` until both sides are out of reset and the handshake is idle.
+Both resets may be asserted at any time. ``presetn`` is asserted asynchronously and released through a reset synchronizer in ``pclk``. ``rst_n`` is taken as data by a synchronizer in ``clk`` with two more stages, so the core's clear and ``core_live`` are registers of ``clk`` and change only at its edges. ``core_live`` falls one edge before the clear and rises one edge after the clear's release. While it is low, every memory enable, functional and BIST, is held low, the bridge takes no request and no answer, and ``s_axis_tready``, ``corr_valid`` and ``irq`` load 0, so the clear finds them at 0. A register that the clear reaches changes late in a ``clk`` cycle, at a time that static timing does not bound. ``core_live`` blocks every path from such a register to a memory enable, to the bridge's registers of ``clk`` and to those outputs, so nothing that outlives the reset loads from it. The own check ``reset_clear_paths`` shows that on the final netlist. The handshake belongs to the APB reset domain at both ends. ``rst_n`` clears only ``core_busy`` and ``core_request`` there, and ``core_live`` stops the core from taking or answering a request. ``presetn`` clears the ``pclk`` end at once. It reaches ``clk`` only as data, through the two-flop synchronizer that gives ``apb_up``, so ``apb_up`` falls at a ``clk`` edge, and ``request_seen`` and ``ack_toggle`` are cleared synchronously while ``apb_up`` is low. Apart from the synchronizers' first stages, no ``clk`` register loads from a signal that ``presetn`` changes asynchronously. The request synchronizer has two more stages than ``apb_up``'s, so a toggle that ``presetn`` clears reaches the core no earlier than the fall of ``apb_up``, which masks it. That holds even when the two first stages see their changes a ``clk`` edge apart, since the crossing bound of 7.0 ns is under one ``clk`` period. The core copies a request into its own registers as it takes it, so every decode starts from ``clk`` registers. Each side sees the other's reset through a synchronizer, and the bridge answers with ``pslverr`` until both sides are out of reset and the handshake is idle.
 
 A reset of one domain alone does the following.
 
-- ``rst_n`` alone resets every ``clk`` register: the configuration, status, peak table, record and sequencer. ``s_axis_tready``, ``corr_valid`` and ``irq`` are 0 during the reset. The memories keep their contents. An APB access waiting for the core when ``rst_n`` falls is answered normally if the core performed it before ``rst_n`` fell, because its acknowledge is already on the way. The bridge waits two ``pclk`` cycles after it sees the reset for that acknowledge. Otherwise the access ends with ``pslverr`` and the bridge withdraws the request by toggling ``request_toggle`` back, while the core is still in reset, so the core never sees it. A write answered with ``pslverr`` is never performed, and a write answered without it is performed. This does not hold for an access that the core performs at the first ``clk`` edge after ``rst_n`` falls, when the fall comes within about 1.5 ns of that edge. The registers that drive the reference memory's enables and the acknowledge are cleared asynchronously inside their capture window, so a reference write there can be lost, performed and answered with ``pslverr``, or leave the addressed word and word 0 undefined, and any access there can get a wrong answer, a read with bits of the previous read. The chip must therefore not assert ``rst_n`` while a reference write is in flight, or must reload the reference memory after such a reset.
+- ``rst_n`` alone resets every ``clk`` register: the configuration, status, peak table, record and sequencer. Counting the ``clk`` edge at which the synchronizer's first stage takes the fall as the first, ``core_live`` falls at the third edge and the clear comes at the fourth. Until the third edge the core works on, and ``s_axis_tready``, ``corr_valid`` and ``irq`` are 0 from the fourth edge to the end of the reset. ``corr_data`` and ``bist_dout``, which are defined only while ``corr_valid`` is high and in BIST, go to 0 at the clear, at a time in that cycle that static timing does not bound. At power-up, with ``rst_n`` low and ``clk`` running, the outputs and the memory enables are undefined until the fourth edge. The memories keep their contents. An APB access waiting for the core is answered normally if the core performed it before ``core_live`` fell, because its acknowledge is already on the way. The bridge waits two ``pclk`` cycles after it sees ``core_live`` fall for that acknowledge. Otherwise the access ends with ``pslverr`` and the bridge withdraws the request by toggling ``request_toggle`` back, while ``core_live`` is still low, so the core never sees it. A write answered with ``pslverr`` is never performed, and a write answered without it is performed, no other memory word changes, and a read is answered with its whole data or with ``pslverr``. That holds wherever the fall of ``rst_n`` lies against the ``clk`` edge, since only the first stage samples the port.
 - ``presetn`` alone resets the APB slave and the core's end of the handshake. The core's configuration, a search in progress and a waiting record are kept. A write in flight when ``presetn`` falls is either performed whole or not at all: a request that the core has already taken runs to its end on the held registers, which ``presetn`` does not clear, and no answer is given. The held registers load only at a setup phase with the handshake idle, and while a request is pending the bus stays in its access phase. A setup phase at the ``pclk`` edge at which ``presetn`` falls may load them with mixed values, but its toggle is cleared with them and masked by ``apb_up``, so the core never takes that request. No access is repeated after the release.
 
-Each reset must be asserted for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns), and both clocks must run while either reset is asserted, from power-up on, because ``presetn`` reaches the core's end only through ``clk`` edges. The longer case is ``rst_n`` during an access. The bridge sees the reset in ``pclk`` up to three cycles after it falls (77 ns with the 7.0 ns bounds from the port and across the crossing), waits two cycles and withdraws the request in the third (63 ns), and the withdrawn toggle settles in ``clk`` and is absorbed by the core's end of the handshake within another 50 ns (crossing bound, five synchronizer edges and one register). That is about 190 ns, so 210 ns leaves about 20 ns before the core can take a request again. For ``presetn``, the core's end is cleared within 43 ns of the port's fall (two crossing bounds, three synchronizer edges and one register), the request synchronizer empties within 50 ns, and a request already taken by the core ends within four ``clk`` cycles, all well inside the minimum length. The stream's ``s_axis_tready`` rises within three ``clk`` cycles after ``rst_n`` rises. An APB access that starts in the first cycles after either reset ends is refused with ``pslverr``, and a refused access has no effect. An access whose setup phase is sampled at one of the first four ``pclk`` edges after ``presetn`` rises is refused. At the first edge the APB slave is still in reset and answers in the third access cycle, at the second edge in the second, and at the third and fourth in the first. An access sampled from the fifth edge on is accepted. After ``rst_n`` rises, an access sampled at one of the first two ``pclk`` edges is refused in its first access cycle, and one sampled from the fourth edge on is accepted.
+Each reset must be asserted for at least 10 ``pclk`` periods and 29 ``clk`` periods (210 ns), and both clocks must run while either reset is asserted, from power-up on, because each reset reaches the core only through ``clk`` edges. The longer case is ``rst_n`` during an access. ``core_live`` falls within 29 ns of the port's fall (the 7.0 ns bound from the port and three ``clk`` edges). The bridge sees it in ``pclk`` up to three cycles later (98 ns from the fall, with the 7.0 ns crossing bound), waits two cycles and withdraws the request in the third (63 ns), and the withdrawn toggle settles in ``clk`` and is absorbed by the core's end of the handshake within another 50 ns (crossing bound, five synchronizer edges and one register). That is about 211 ns from the fall. ``core_live`` rises no earlier than four ``clk`` edges after the port's rise (29 ns), so 210 ns leaves about 28 ns before the core can take a request again. A shorter pulse of ``rst_n`` is outside this specification. The bridge may then miss the fall of ``core_live``, and an APB access in flight can stay unanswered until ``presetn``, or a write can be performed twice. For ``presetn``, the core's end is cleared within 43 ns of the port's fall (two crossing bounds, three synchronizer edges and one register), the request synchronizer empties within 50 ns, and a request already taken by the core ends within four ``clk`` cycles, all well inside the minimum length. After ``rst_n`` rises, the clear is released at the fourth ``clk`` edge, counted as above, ``core_live`` rises at the fifth and ``s_axis_tready`` at the sixth. An APB access that starts in the first cycles after either reset ends is refused with ``pslverr``, and a refused access has no effect. An access whose setup phase is sampled at one of the first four ``pclk`` edges after ``presetn`` rises is refused. At the first edge the APB slave is still in reset and answers in the third access cycle, at the second edge in the second, and at the third and fourth in the first. An access sampled from the fifth edge on is accepted. After ``rst_n`` rises, an access sampled at one of the first three ``pclk`` edges is refused in its first access cycle, and one sampled from the sixth edge on is accepted.
 
 BIST
 ----
@@ -279,6 +279,8 @@ Two more changes, in commit 5140289, mend a reset fault and a counting fault.
 The sixth makes ``presetn`` reach ``clk`` only as data. ``u_apb_up_sync`` was cleared by the synchronized ``presetn``, so ``apb_up``, and ``request_new`` with it, fell asynchronously to ``clk``, inside the capture window of the flops loaded from ``request_new``, which ``presetn`` does not clear. Depending on their path delays, ``core_busy`` could take 1 with ``core_request`` 0, after which no access was answered until ``rst_n``, or the core could take a write with part of the previous access's address or data. ``apb_up`` now comes from a plain synchronizer, and the request synchronizer has four stages so that a toggle cleared by ``presetn`` stays masked (Clocks and resets). Each APB access takes two ``clk`` cycles longer, and the reset lengths are unchanged. The own check ``apb_reset_race`` simulates the bridge's gate netlist with a random delay on every flop's data input and ``presetn`` falling across the cycle in which the core takes a write, and fails on the bridge before the change.
 
 The seventh stops the sample counter with beat P - 4 (Secondary check). The wait state stopped counting at the edge after the count passed P - 4, so at one beat a cycle beat P - 3 was counted too and ``SAMPLE_COUNT`` read P - 2. The count enable now drops with the same compare. The bench reads ``SAMPLE_COUNT`` after every record with a secondary check that ran, at one beat a cycle, every two, every three and every 72 cycles, and fails on the sequencer before the change.
+
+An eighth change, in commit 618c058, mends the same kind of fault in the core reset. ``rst_n`` asserted the core's clear at once, so ``reference_request`` and ``register_done``, which it clears, drove the reference memory's enables and address select and ``core_done`` while they changed inside the capture windows of the memory and of the acknowledge registers, which ``rst_n`` does not clear. A reference write at the first ``clk`` edge after the fall could be lost while answered as done, be performed and answered with ``pslverr``, or leave the addressed word and word 0 undefined, and a read could be answered with bits of the previous read. The core now takes ``rst_n`` through a synchronizer, and ``core_live`` masks the memories, the bridge and the outputs one edge ahead of the clear (Clocks and resets). The function and the APB access time are unchanged. The reset takes effect four ``clk`` edges after the fall and ends four edges after the rise, and the figures after each reset are restated there. The own check ``core_reset_race`` simulates a gate netlist of the bridge, the register file and the reference store, with its own delays on every flop and memory pin and the memory's setup and hold windows, while ``rst_n`` falls alone in 50 ps steps across a reference write and two register reads (24 seeds, 2,605 trials). It passes on the change and fails on the old reset in 47 trials, with refused writes performed, undefined words and reads answered with wrong data. The own check ``reset_clear_paths`` shows on the final netlist that no path from the clear through a flop's clear arc passes ``core_live`` to a memory enable, to a bridge register without reset or to those three outputs.
 
 The RTL is frozen at the commit that carries this paragraph.
 
