@@ -75,8 +75,10 @@ final-picture:
 
 # ECO
 # Repair on the routed database from its parasitics extracted at each corner, in up to two rounds,
-# each judged on a fresh extraction, and the last round's result extracted and judged again; then
-# the flow's final report and GDS, as the variant eco. The target fails when the final database
+# each judged on a fresh extraction, and the last round's result extracted and judged again. If
+# that misses, one last round estimates the repaired nets from placement (ECO_LAST) and is judged
+# the same way. Then the flow's final report and GDS, as the variant eco. The target fails when
+# the final database
 # misses setup, hold or the electrical limits. It is redone only when the routed database or the
 # ECO's scripts change in content.
 FLOW_ECO = $(FLOW_WORK)/results/ihp-sg13g2/consett_sync/eco
@@ -108,6 +110,14 @@ eco:
 		if ! test -e $(FLOW_ECO)/$${input}_timing.txt; then \
 			ECO_INPUT=$$input $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 				RUN_LOG_NAME_STEM=6_0_extract_last; \
+			cat $(FLOW_ECO)/$${input}_timing.txt; \
+		fi; \
+		if ! grep -q " met$$" $(FLOW_ECO)/$${input}_timing.txt; then \
+			ECO_LAST=1 ECO_INPUT=$$input ECO_OUTPUT=6_0_eco_last $(ECO_ORFS) run \
+				RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_last; \
+			input=6_0_eco_last; \
+			ECO_INPUT=$$input $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+				RUN_LOG_NAME_STEM=6_0_extract_eco_last; \
 			cat $(FLOW_ECO)/$${input}_timing.txt; \
 		fi; \
 		cp $(FLOW_ECO)/$$input.odb $(FLOW_ECO)/6_1_fill.odb; \

@@ -61,7 +61,14 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-estimate_parasitics -global_routing
+# Electrical repair stops at the first net whose stored guides miss a pin (RSZ-0074), which in
+# R15 left a fanout violation behind on another net in both rounds. The last round (ECO_LAST = 1)
+# estimates repaired nets from their placement instead, which needs no guides.
+if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 read_routed_parasitics
 
 # The memory read-data buffers were kept from sizing and removal until routing; here electrical
