@@ -78,9 +78,8 @@ final-picture:
 # each judged on a fresh extraction, and the last round's result extracted and judged again. If
 # that misses, one last round estimates the repaired nets from placement (ECO_LAST) and is judged
 # the same way. Then the flow's final report and GDS, as the variant eco. The target fails when
-# the final database
-# misses setup, hold or the electrical limits. It is redone only when the routed database or the
-# ECO's scripts change in content.
+# the final database misses setup, hold or the electrical limits. It is redone only when the
+# routed database or the ECO's scripts change in content.
 FLOW_ECO = $(FLOW_WORK)/results/ihp-sg13g2/consett_sync/eco
 FLOW_FINAL = $(FLOW_ECO)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
