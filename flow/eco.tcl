@@ -79,6 +79,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# In the last round, a driver still over its capacitance or slew limit on the routed extraction
+# is sized up to the next drive strength of its kind. In R15 repair_design's estimate passed
+# input3863, an sg13g2_buf_1 at 0.31 pF against 0.30 on the routed extraction, in every round.
+if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1} {
+  with_output_to_variable checks {
+    report_check_types -max_capacitance -max_slew -violators
+  }
+  foreach line [split $checks \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $line -> name pin]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} continue
+    foreach stronger {2 4 8 16} {
+      if {$stronger > $drive && [[ord::get_db] findMaster $stem$stronger] ne "NULL"} {
+        replace_cell $name $stem$stronger
+        utl::info FLW 959 "$name sized from $master to $stem$stronger for its routed load."
+        break
+      }
+    }
+  }
+}
+
 # Electrical repair comes first, with margins for the repaired nets' estimates
 if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
   utl::warn FLW 956 "Electrical repair stopped ($message)."
