@@ -100,6 +100,9 @@ if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1} {
       }
     }
   }
+  # A replaced cell leaves the estimator's state stale (EST-0104), so the parasitics are set again
+  estimate_parasitics -placement
+  read_routed_parasitics
 }
 
 # Electrical repair comes first, with margins for the repaired nets' estimates
