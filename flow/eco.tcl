@@ -110,6 +110,53 @@ if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
   utl::warn FLW 956 "Electrical repair stopped ($message)."
 }
 
+# In the last round, a driver still over its fanout limit has the half of its loads furthest
+# east moved to a new sg13g2_buf_4 among them. In R15 repair_design left a buffer with 9 loads
+# against 8 in each round, the last one included.
+if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1} {
+  with_output_to_variable fanouts {
+    report_check_types -max_fanout -violators
+  }
+  set splits 0
+  foreach line [split $fanouts \n] {
+    if {![regexp {^(\S+)/(\S+)\s+(\d+)\s+(\d+)\s+\(VIOLATED\)\s*$} $line -> name pin limit count]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set moved [lrange $loads [expr {[llength $loads] - [llength $loads] / 2}] end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_split_$splits]
+    set split_net [odb::dbNet_create $block eco_split_net_$splits]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $split_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 960 "[llength $moved] of $count loads of $name/$pin moved to eco_split_$splits."
+    incr splits
+  }
+  if {$splits > 0} {
+    global_connect
+    estimate_parasitics -placement
+    read_routed_parasitics
+  }
+}
+
 # Buffer removal under incremental global routing broke its edge usage count (GRT-0228), and
 # rebuffering stopped on a net whose stored guides missed a pin (RSZ-0074), both in trials on an
 # earlier routed database. Removal stays off, and a stopped repair runs again without buffering.
