@@ -110,9 +110,18 @@ if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
   utl::warn FLW 956 "Electrical repair stopped ($message)."
 }
 
-# In the last round, a driver still over its fanout limit has the half of its loads furthest
-# east moved to a new sg13g2_buf_4 among them. In R15 repair_design left a buffer with 9 loads
-# against 8 in each round, the last one included.
+# Buffer removal under incremental global routing broke its edge usage count (GRT-0228), and
+# rebuffering stopped on a net whose stored guides missed a pin (RSZ-0074), both in trials on an
+# earlier routed database. Removal stays off, and a stopped repair runs again without buffering.
+set repair_args {-setup -hold -setup_margin 0.05 -hold_margin 0.02 -skip_buffer_removal -verbose}
+if {[catch {repair_timing {*}$repair_args} message]} {
+  utl::warn FLW 955 "Repair stopped ($message); repairing again without buffering."
+  repair_timing {*}$repair_args -skip_buffering
+}
+
+# In the last round, a driver still over its fanout limit after timing repair has the half of
+# its loads furthest east moved to a new sg13g2_buf_4 among them, and setup is repaired again by
+# sizing alone. In R15 a buffer ended each round with 9 loads against 8, the last one included.
 if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1} {
   with_output_to_variable fanouts {
     report_check_types -max_fanout -violators
@@ -154,17 +163,11 @@ if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1} {
     global_connect
     estimate_parasitics -placement
     read_routed_parasitics
+    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -verbose
   }
 }
 
-# Buffer removal under incremental global routing broke its edge usage count (GRT-0228), and
-# rebuffering stopped on a net whose stored guides missed a pin (RSZ-0074), both in trials on an
-# earlier routed database. Removal stays off, and a stopped repair runs again without buffering.
-set repair_args {-setup -hold -setup_margin 0.05 -hold_margin 0.02 -skip_buffer_removal -verbose}
-if {[catch {repair_timing {*}$repair_args} message]} {
-  utl::warn FLW 955 "Repair stopped ($message); repairing again without buffering."
-  repair_timing {*}$repair_args -skip_buffering
-}
+
 slack_summary "after repair, repaired nets estimated"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::info FLW 951 "[expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added by repair."
