@@ -119,19 +119,17 @@ if {[catch {repair_timing {*}$repair_args} message]} {
   repair_timing {*}$repair_args -skip_buffering
 }
 
-# In the last round, a driver still over its fanout limit after timing repair has the half of
-# its loads furthest east moved to a new sg13g2_buf_4 among them, and setup is repaired again by
-# sizing alone. In R15 a buffer ended each round with 9 loads against 8, the last one included.
+# In the last round, every net that repair made or changed and that ends with eight loads or
+# more, the kit's fanout limit, has the half of its loads furthest east moved to a new
+# sg13g2_buf_4 among them, and setup is repaired again by sizing alone. Antenna repair can add a
+# diode to a net that is routed again: in R15 a buffer that repair left with 8 loads ended each
+# round with 9.
 if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1} {
-  with_output_to_variable fanouts {
-    report_check_types -max_fanout -violators
-  }
-  set splits 0
-  foreach line [split $fanouts \n] {
-    if {![regexp {^(\S+)/(\S+)\s+(\d+)\s+(\d+)\s+\(VIOLATED\)\s*$} $line -> name pin limit count]} continue
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set net [[$inst findITerm $pin] getNet]
+  set crowded {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -139,6 +137,13 @@ if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1} {
         lappend loads [list $iterm $x $y]
       }
     }
+    if {[llength $loads] >= 8 && [llength [$net getBTerms]] == 0} {
+      lappend crowded [list $net $loads]
+    }
+  }
+  set splits 0
+  foreach entry $crowded {
+    lassign $entry net loads
     set loads [lsort -integer -index 1 $loads]
     set moved [lrange $loads [expr {[llength $loads] - [llength $loads] / 2}] end]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_split_$splits]
@@ -156,7 +161,7 @@ if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1} {
     }
     $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 960 "[llength $moved] of $count loads of $name/$pin moved to eco_split_$splits."
+    utl::info FLW 960 "[llength $moved] of [llength $loads] loads of net [$net getName] moved to eco_split_$splits."
     incr splits
   }
   if {$splits > 0} {
@@ -166,7 +171,6 @@ if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1} {
     repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -verbose
   }
 }
-
 
 slack_summary "after repair, repaired nets estimated"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
