@@ -120,10 +120,11 @@ if {[catch {repair_timing {*}$repair_args} message]} {
 }
 
 # In the last round, every net that repair made or changed and that ends with eight loads or
-# more, the kit's fanout limit, has the half of its loads furthest east moved to a new
-# sg13g2_buf_4 among them, and setup is repaired again by sizing alone. Antenna repair can add a
-# diode to a net that is routed again: in R15 a buffer that repair left with 8 loads ended each
-# round with 9.
+# more, the kit's fanout limit, has the half of its loads with the most setup slack moved to a
+# new sg13g2_buf_4 among them, antenna diodes kept, and setup is repaired again by sizing alone.
+# Antenna repair can add a diode to a net that is routed again: in R15 a buffer that repair left
+# with 8 loads ended each round with 9. Moving the loads furthest east instead put a buffer on
+# the critical path (-0.195 ns).
 if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1} {
   set crowded {}
   foreach net [$block getNets] {
@@ -131,20 +132,27 @@ if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1} {
     set name [$net getName]
     if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
     set loads {}
+    set count 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list $iterm $x $y]
+      if {![$iterm isInputSignal]} continue
+      incr count
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack]} {
+        set slack 1e30
       }
+      lappend loads [list $iterm $x $y $slack]
     }
-    if {[llength $loads] >= 8 && [llength [$net getBTerms]] == 0} {
+    if {$count >= 8 && [llength [$net getBTerms]] == 0} {
       lappend crowded [list $net $loads]
     }
   }
   set splits 0
   foreach entry $crowded {
     lassign $entry net loads
-    set loads [lsort -integer -index 1 $loads]
+    set loads [lsort -real -index 3 $loads]
     set moved [lrange $loads [expr {[llength $loads] - [llength $loads] / 2}] end]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_split_$splits]
     set split_net [odb::dbNet_create $block eco_split_net_$splits]
@@ -153,7 +161,7 @@ if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1} {
     set sum_x 0
     set sum_y 0
     foreach load $moved {
-      lassign $load iterm x y
+      lassign $load iterm x y slack
       $iterm disconnect
       $iterm connect $split_net
       incr sum_x $x

@@ -2,11 +2,11 @@
 
 Consett-SYNC is the post-sleep resynchronization correlator of an NB-IoT/LTE-M modem, built as one flat hard macro (`consett_sync`) in IHP SG13G2 at 138.24 MHz. After a long sleep it captures a window of 4,096 samples, searches it over eight adjacent timing offsets at a time and sixteen frequency hypotheses, checks the secondary sequence after a short second capture, and returns a 64-bit correction record with an interrupt. Five 256x32 SRAMs hold the window and the reference taps.
 
-<img src="runs/img/r14_routed.png" width="360" alt="routed layout of run R14">
+<img src="runs/img/r15_routed.png" width="360" alt="routed layout of run R15">
 
-**Status: release 1.2 is signed off (SIGNOFF PASS, run R14).** R14 is one `make signoff SIGNOFF_FLAGS=--record` of commit 5140289 from an empty build folder: `SIGNOFF PASS consett_sync: 29 passed`, and `make own-checks` and `make own-checks-bad` passed. The release bars passed on commit 6eacf8b, which adds to 5140289 R14's views, its `runs/signoff.csv`, the own check `apb_reset_race`, the bench's `SAMPLE_COUNT` checks and documents: `signoff run signoff/consett_sync.toml --release` in a clean clone on a copy of R14's build folder, after `make views` had rebuilt the views there, ended `SIGNOFF PASS consett_sync: 31 passed` with `rebuilt` (6 of 6) and `record` (18 of 18) among them (`runs/excerpts/r14_release_bars.txt`). The figures below are R14's, the committed views in `views/` are its layout's, and this commit differs from 6eacf8b only in documents and run records.
+**Status: @STATUS@** R15 is one `make signoff SIGNOFF_FLAGS=--record` of commit 7ef4f3b from an empty build folder, with its ECO finished from the second round's database by the last round of commit 83609ae (runs/r15_release.rst): @R15LINE@ @RELLINE@ The figures below are R15's, the committed views in `views/` are its layout's, and this commit differs from @RELCOMMIT@ only in documents and run records.
 
-Release 1.2 carries the power recovery (two unit clock gates and a clock tree designed by level, 76.7 mW on the workload against release 1.1's 94.1 mW) and two RTL changes after freeze: `presetn` reaches the core clock only as data, which mends a race that could hang the APB bus or tear a write when `presetn` fell alone, and the sample counter stops with beat P - 4 at every stream rate. The RTL was frozen at commit 145b9c9 and has been changed after freeze seven times, each with its reason and a proof or test (specification, RTL freeze). The outline is the frozen one: die 1,587.84 x 1,134.00 um (1.8006 mm2), core 1,547.52 x 1,103.76 um. The block is one level, so its own timing is its flat timing.
+Release 1.3 carries one RTL change after freeze on release 1.2: the core takes `rst_n` at `clk` edges, and `core_live` masks the memories, the bridge's answer and the outputs one edge ahead of the clear. That mends a race in which `rst_n` alone, falling just before the edge of a reference memory write, could lose the write while answering it as done, perform it while answering `pslverr`, or leave the addressed word and word 0 undefined. The RTL was frozen at commit 145b9c9 and has been changed after freeze eight times, each with its reason and a proof or test (specification, RTL freeze). The outline is the frozen one: die 1,587.84 x 1,134.00 um (1.8006 mm2), core 1,547.52 x 1,103.76 um. The block is one level, so its own timing is its flat timing.
 
 ## Targets and results
 
@@ -64,23 +64,27 @@ Sign-off's power check, typical corner, with the workload's activity (one beat a
 ## Closed and open
 
 Closed:
-- Specification, interface, design review with the readings of each change after freeze, and integration notes for release 1.2 (`doc/`).
+- Specification, interface, design review with the readings of each change after freeze, and integration notes for release 1.3 (`doc/`).
 - Bit-exact reference model and fifteen generated cases (`model/`, `tests/cases/`).
-- Full RTL with `COMBINER_LANES` = 1, frozen at 145b9c9 and changed seven times after freeze, each change held to the earlier units by an own check or caught by a test that failed before it (`scripts/check_peak_equivalence.sh`, `scripts/check_capture_equivalence.sh`, `scripts/check_unit_gate_equivalence.sh`, `scripts/check_apb_reset_race.sh`, the bench's `SAMPLE_COUNT` checks).
-- CI (`make ci`): clean-clone trials passed, of commit 60f43d4 in 964 s (16 min) with R14 routing beside it, and of commit 777106a in 1,354 s (23 min) alone on the machine (`runs/excerpts/ci_trial_777106a.txt`), over the aim of 20 min, with its placement steps slower than in the first trial on the same flow.
-- The self-checking bench (twelve runs, with `SAMPLE_COUNT` read after every record whose check ran), two second benches under sign-off's `[[extra_bench]]` (`tb/consett_sync_events_tb.sv`, `tests/own/correction_reset_tb.sv`), mutants and coverage in CI.
-- Flow from synthesis to GDS, with the clock tree designed by level (buffer list, no dummy loads, clock gates copied beside their flops, one `sg13g2_buf_4` below each gate) and an ECO on the routed database that repairs against each corner's extraction, measures its last round and fails when that misses.
-- The project's own checks, each seen to fail on its bad input by `make own-checks-bad`: on R14's layout with commit 6eacf8b, 24 of 24 passed and all 23 bad cases failed as expected (`runs/excerpts/r14_own_checks.txt`).
+- Full RTL with `COMBINER_LANES` = 1, frozen at 145b9c9 and changed eight times after freeze, each change held to the earlier units by an own check or caught by a test that failed before it (`scripts/check_peak_equivalence.sh`, `scripts/check_capture_equivalence.sh`, `scripts/check_unit_gate_equivalence.sh`, `scripts/check_apb_reset_race.sh`, the bench's `SAMPLE_COUNT` checks, `scripts/check_core_reset_race.sh`).
+- `rst_n` in the core: the core takes `rst_n` at `clk` edges, and `core_live` masks every memory enable, the bridge's answer and three outputs one edge ahead of the clear, so a reset of `rst_n` alone during any APB access leaves every memory word defined and the answer true to the outcome (specification, Clocks and resets). The own check `core_reset_race` fails on the old reset and passes on the new one, `reset_clear_paths` shows on the final netlist that no path from the clear passes `core_live` to what outlives the reset, and the second bench's run `reset_access` drops `rst_n` in each cycle of a reference write, a reference read and a register read.
+- CI (`make ci`): @CI@
+- The self-checking bench (twelve runs, with `SAMPLE_COUNT` read after every record whose check ran), two second benches under sign-off's `[[extra_bench]]` (`tb/consett_sync_events_tb.sv` with eight runs, `tests/own/correction_reset_tb.sv`), mutants and coverage in CI.
+- Flow from synthesis to GDS, with the clock tree designed by level (buffer list, no dummy loads, clock gates copied beside their flops, one `sg13g2_buf_4` below each gate), rebuffer chains of four or more taken out after the tree's repair, and an ECO on the routed database that repairs against each corner's extraction in two rounds and, if they miss, a last round that estimates repaired nets from placement and sizes up drivers still over their limits, measures its result and fails when that misses.
+- The project's own checks, each seen to fail on its bad input by `make own-checks-bad`: @OWN@
 - The netlist and GDS are out of the repository; `make views` builds them and `views/SHA256SUMS` holds them.
-- Release 1.1 (run R12) and the releases before it (`runs/releases.rst`).
+- Releases 1.2 (run R14), 1.1 (run R12) and the releases before them (`runs/releases.rst`).
 
 Open and known weaknesses:
-- `rst_n` falling within about 1.5 ns before the `clk` edge at which the core writes the reference memory can lose or corrupt that write, and the access's answer can disagree with the outcome, because the memory's enables and the acknowledge come from registers that `rst_n` clears asynchronously (design review, RV-23). The specification and the integration notes state the window and the rule that avoids it; the RTL is not mended.
-- Both clocks must run while either reset is asserted, from power-up on: with `clk` stopped during `presetn`, the core would repeat the last write when `clk` starts (RV-24).
-- The own check `apb_reset_race` models metastability only as a clean capture up to one edge late, with zero delay on the asynchronous clears, on a generic gate netlist of the bridge, and runs one scenario (a write, then a write in flight).
-- Mutant survivors in R14: `select_done` without its reset in the correction unit, which no run can catch since the gate opens during reset and `select_done` then takes 0 at the first clock edge of any reset (it differs only for a reset shorter than one cycle, against the specification's 29); bit 30 of the peak table's held copy and bit 18 of a best metric's read-back, which are always 0 since every metric is below 2^17 (specification, arithmetic); and in the control draw `window_valid` stuck at 1 in the correlator, argued equivalent by reading, not proved: the extra accumulate cycles fall in the ninth, invalid step of each segment or while idle, every segment restarts its sums with `first`, and the holding register loads only on a valid last step. In R14 the main bench alone caught 18 of the 20 control mutants, and in the release run, whose main bench has the `SAMPLE_COUNT` checks, 19 of 20, as a release counts them.
+- `corr_data` and `bist_dout` go to 0 at the core's clear, at a time in the cycle that timing does not bound, since the clear reaches their registers without `core_live`. Both are defined only while `corr_valid` is high and in BIST, and `corr_valid` is 0 one edge before (design review, RV-27).
+- An `rst_n` pulse shorter than the specification's minimum can leave an APB access unanswered until `presetn`, or perform a write twice (RV-31). At power-up the outputs and the memory enables are undefined until the fourth `clk` edge with `rst_n` low, since the synchronizer's flops have no reset (RV-33).
+- Both clocks must run while either reset is asserted, from power-up on: with `clk` stopped during `presetn`, the core would repeat the last write when `clk` starts (RV-24). `rst_n` too now takes effect only at `clk` edges.
+- The own check `core_reset_race` lumps every delay at flop inputs and memory pins, with zero-delay gates and ideal clocks, models metastability as a random old or new value, takes every flop's windows from `sg13g2_dfrbp_1`, models only the reference memory with the rest of the core idle, and runs one access in flight per trial with a clean fall of `rst_n` held for exactly 210 ns. Its memory model counts a pin's window as the kit's model conditions it (the address and data only while an enable may be high); with every pin counted at all times, 27 of 2,605 trials leave words undefined, all with `A_MEN` held low. Each write trial reads 32 of the 256 words back over APB and compares the whole memory directly; all 256 are read over APB at the end.
+- The own check `reset_clear_paths` is structural: it shows that no path from the clear reaches a protected pin with `core_live` at 0, and takes the three masked outputs' registers as 0 once their data input is constant 0. It reports, and does not judge, the memories' address, data, `A_WEN`, `A_REN` and `A_BIST_EN` pins that the clear still reaches.
+- `apb_reset_race` models metastability only as a clean capture up to one edge late, with zero delay on the asynchronous clears, on a generic gate netlist of the bridge, and runs one scenario (a write, then a write in flight).
+- The flow's removal of rebuffer chains finds no instance whose name holds an escaped bracket, so chains inside arrayed instances stay (R15: 32 cells in six chains of 4 to 10 in two correlator lanes, as R14 had them).
+- @MUTANTS@
 - The project's own clock slew checks hold every clock pin to its Liberty limit, and the flow has no check against sign-off's 150 ps at the typical corner before sign-off.
-- The BIST gate's enable takes `bist_en` from its port through an OR gate; it was the worst endpoint after the clock tree in R14 (-0.030 ns with the placement estimate), and the ECO met it.
 - `bist_dout` holds its value while BIST is off; the interface description defines it only for requests that reach the memories with `A_BIST_EN` high.
 - Cell count: the statement of work's estimate of 31,000 is below the specification's planned size at F = 1 (specification, planned size).
 - A weakness of sign-off's `rtl` check, not met by this design: its random runs, made only for an undecided point, would start each register copy from a random state apart from its original. No point is undecided, and `scripts/check_clone_copies.tcl`, which also follows the clock gate copies, stays in the own checks.
