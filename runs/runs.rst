@@ -176,3 +176,13 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
      - 0 (signoff drc)
      - 827,942
      - r14_release
+   * - R15
+     - 618c058 (``rst_n`` taken at ``clk`` edges, ``core_live`` masks), flow 7ef4f3b (rebuffer chains out after the tree), ECO last round 4d870ea
+     - staged from one empty build folder: GDS, routed ECO (two rounds and a last round), views; sign-off running
+     - +0.070 (ECO, sign-off's extraction factors)
+     - 0.00 (ECO)
+     - +0.026 (ECO)
+     - 0
+     - 0 (router)
+     - -
+     - r15_release

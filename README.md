@@ -2,15 +2,13 @@
 
 Consett-SYNC is the post-sleep resynchronization correlator of an NB-IoT/LTE-M modem, built as one flat hard macro (`consett_sync`) in IHP SG13G2 at 138.24 MHz. After a long sleep it captures a window of 4,096 samples, searches it over eight adjacent timing offsets at a time and sixteen frequency hypotheses, checks the secondary sequence after a short second capture, and returns a 64-bit correction record with an interrupt. Five 256x32 SRAMs hold the window and the reference taps.
 
-<img src="runs/img/r15_routed.png" width="360" alt="routed layout of run R15">
+<img src="runs/img/r14_routed.png" width="360" alt="routed layout of run R14">
 
-**Status: @STATUS@** R15 is one `make signoff SIGNOFF_FLAGS=--record` of commit 7ef4f3b from an empty build folder, with its ECO finished from the second round's database by the last round of commit 83609ae (runs/r15_release.rst): @R15LINE@ @RELLINE@ The figures below are R15's, the committed views in `views/` are its layout's, and this commit differs from @RELCOMMIT@ only in documents and run records.
-
-Release 1.3 carries one RTL change after freeze on release 1.2: the core takes `rst_n` at `clk` edges, and `core_live` masks the memories, the bridge's answer and the outputs one edge ahead of the clear. That mends a race in which `rst_n` alone, falling just before the edge of a reference memory write, could lose the write while answering it as done, perform it while answering `pslverr`, or leave the addressed word and word 0 undefined. The RTL was frozen at commit 145b9c9 and has been changed after freeze eight times, each with its reason and a proof or test (specification, RTL freeze). The outline is the frozen one: die 1,587.84 x 1,134.00 um (1.8006 mm2), core 1,547.52 x 1,103.76 um. The block is one level, so its own timing is its flat timing.
+**Status: release 1.3 is in sign-off and not signed off yet. Release 1.2 (run R14, SIGNOFF PASS) is the last signed-off layout, and it is of the RTL before the core reset change.** Release 1.3 carries one RTL change after freeze on release 1.2: the core takes `rst_n` at `clk` edges, and `core_live` masks the memories, the bridge's answer and the outputs one edge ahead of the clear. That mends a race in which `rst_n` alone, falling just before the edge of a reference memory write, could lose the write while answering it as done, perform it while answering `pslverr`, or leave the addressed word and word 0 undefined. Its layout, run R15, is routed and through its ECO, and its sign-off run has not ended at this commit (`runs/r15_release.rst` holds what has run). The RTL was frozen at commit 145b9c9 and has been changed after freeze eight times, each with its reason and a proof or test (specification, RTL freeze). The outline is the frozen one: die 1,587.84 x 1,134.00 um (1.8006 mm2), core 1,547.52 x 1,103.76 um. The block is one level, so its own timing is its flat timing.
 
 ## Targets and results
 
-Run R14 (commit 5140289), by sign-off unless the row names another source.
+Run R14 (commit 5140289, release 1.2, the RTL before the core reset change), by sign-off unless the row names another source. R15's figures replace these once its sign-off has run.
 
 | target | required | measured | against release 1.1 (R12) |
 |---|---|---|---|
@@ -68,11 +66,11 @@ Closed:
 - Bit-exact reference model and fifteen generated cases (`model/`, `tests/cases/`).
 - Full RTL with `COMBINER_LANES` = 1, frozen at 145b9c9 and changed eight times after freeze, each change held to the earlier units by an own check or caught by a test that failed before it (`scripts/check_peak_equivalence.sh`, `scripts/check_capture_equivalence.sh`, `scripts/check_unit_gate_equivalence.sh`, `scripts/check_apb_reset_race.sh`, the bench's `SAMPLE_COUNT` checks, `scripts/check_core_reset_race.sh`).
 - `rst_n` in the core: the core takes `rst_n` at `clk` edges, and `core_live` masks every memory enable, the bridge's answer and three outputs one edge ahead of the clear, so a reset of `rst_n` alone during any APB access leaves every memory word defined and the answer true to the outcome (specification, Clocks and resets). The own check `core_reset_race` fails on the old reset and passes on the new one, `reset_clear_paths` shows on the final netlist that no path from the clear passes `core_live` to what outlives the reset, and the second bench's run `reset_access` drops `rst_n` in each cycle of a reference write, a reference read and a register read.
-- CI (`make ci`): @CI@
+- CI (`make ci`): a clean-clone trial of commit 4d870ea passed in 1,238 s (21 min) beside R15's last ECO round (`runs/excerpts/ci_trial_4d870ea.txt`), just over the aim of 20 min.
 - The self-checking bench (twelve runs, with `SAMPLE_COUNT` read after every record whose check ran), two second benches under sign-off's `[[extra_bench]]` (`tb/consett_sync_events_tb.sv` with eight runs, `tests/own/correction_reset_tb.sv`), mutants and coverage in CI.
 - Flow from synthesis to GDS, with the clock tree designed by level (buffer list, no dummy loads, clock gates copied beside their flops, one `sg13g2_buf_4` below each gate), rebuffer chains of four or more taken out after the tree's repair, and an ECO on the routed database that repairs against each corner's extraction in two rounds and, if they miss, a last round that estimates repaired nets from placement and sizes up drivers still over their limits, measures its result and fails when that misses.
-- The project's own checks, each seen to fail on its bad input by `make own-checks-bad`: @OWN@
-- The netlist and GDS are out of the repository; `make views` builds them and `views/SHA256SUMS` holds them.
+- The project's own checks, each seen to fail on its bad input by `make own-checks-bad`: on R14's layout with commit 6eacf8b, 24 of 24 passed and all 23 bad cases failed as expected (`runs/excerpts/r14_own_checks.txt`). The two checks added with the core reset change, `core_reset_race` and `reset_clear_paths`, and the checks mended for its new ports, passed on the new RTL and on R15's placed database, and each failed on its bad input (`runs/r15_release.rst`); the whole set has not yet run on R15's layout.
+- The netlist and GDS are out of the repository; `make views` builds them and `views/SHA256SUMS` holds them (absent at this commit, with the other views).
 - Releases 1.2 (run R14), 1.1 (run R12) and the releases before them (`runs/releases.rst`).
 
 Open and known weaknesses:
@@ -83,7 +81,7 @@ Open and known weaknesses:
 - The own check `reset_clear_paths` is structural: it shows that no path from the clear reaches a protected pin with `core_live` at 0, and takes the three masked outputs' registers as 0 once their data input is constant 0. It reports, and does not judge, the memories' address, data, `A_WEN`, `A_REN` and `A_BIST_EN` pins that the clear still reaches.
 - `apb_reset_race` models metastability only as a clean capture up to one edge late, with zero delay on the asynchronous clears, on a generic gate netlist of the bridge, and runs one scenario (a write, then a write in flight).
 - The flow's removal of rebuffer chains finds no instance whose name holds an escaped bracket, so chains inside arrayed instances stay (R15: 32 cells in six chains of 4 to 10 in two correlator lanes, as R14 had them).
-- @MUTANTS@
+- Mutant survivors in CI on commit 4d870ea (90.0% of the draw and 95.0% of the control draw by the main bench alone): `select_done` without its reset in the correction unit, which no run can catch since the gate opens during reset and `select_done` then takes 0 at the first clock edge of any reset (it differs only for a reset shorter than one cycle, against the specification's 29); bit 30 of the peak table's held copy and bit 18 of a best metric's read-back, which are always 0 since every metric is below 2^17 (specification, arithmetic); and in the control draw `window_valid` stuck at 1 in the correlator, argued equivalent by reading, not proved: the extra accumulate cycles fall in the ninth, invalid step of each segment or while idle, every segment restarts its sums with `first`, and the holding register loads only on a valid last step.
 - The project's own clock slew checks hold every clock pin to its Liberty limit, and the flow has no check against sign-off's 150 ps at the typical corner before sign-off.
 - `bist_dout` holds its value while BIST is off; the interface description defines it only for requests that reach the memories with `A_BIST_EN` high.
 - Cell count: the statement of work's estimate of 31,000 is below the specification's planned size at F = 1 (specification, planned size).
@@ -92,7 +90,7 @@ Open and known weaknesses:
 
 ## Hand-off views
 
-`views/` holds release 1.2's views of R14's layout: the abstract `consett_sync.lef`, the timing models `consett_sync_slow.lib` and `consett_sync_fast.lib`, the constraints of each mode `consett_sync_func.sdc` and `consett_sync_shift.sdc`, and `SHA256SUMS` with the SHA-256 of every view, the netlist `consett_sync.v` and the layout `consett_sync.gds` included. The netlist and GDS are not committed: after the flow (`make final eco`), `make views` builds all the views into `build/flow/views`, the parasitics of each corner too, and `make views-commit` copies the committed ones into `views/`. Each text view's first line says that `make views` generated it, and the GDS is the ECO's GDS with the write dates of its records set to zero (`scripts/clear_gds_dates.py`), so that a rebuild of the same layout gives the same bytes. Sign-off's rebuilt check holds each committed view and `SHA256SUMS` to the ones just built, so the built netlist and GDS are held to their committed checksums byte for byte. To check by hand after `make views`: `cd build/flow/views && sha256sum -c ../../../views/SHA256SUMS`. `doc/integration.rst` describes each view.
+At this commit `views/` is absent: release 1.2's views, of R14's layout and at commit b79d757, describe the RTL before the core reset change, and R15's come back with its sign-off. The views are the abstract `consett_sync.lef`, the timing models `consett_sync_slow.lib` and `consett_sync_fast.lib`, the constraints of each mode `consett_sync_func.sdc` and `consett_sync_shift.sdc`, and `SHA256SUMS` with the SHA-256 of every view, the netlist `consett_sync.v` and the layout `consett_sync.gds` included. The netlist and GDS are not committed: after the flow (`make final eco`), `make views` builds all the views into `build/flow/views`, the parasitics of each corner too, and `make views-commit` copies the committed ones into `views/`. Each text view's first line says that `make views` generated it, and the GDS is the ECO's GDS with the write dates of its records set to zero (`scripts/clear_gds_dates.py`), so that a rebuild of the same layout gives the same bytes. Sign-off's rebuilt check holds each committed view and `SHA256SUMS` to the ones just built, so the built netlist and GDS are held to their committed checksums byte for byte. To check by hand after `make views`: `cd build/flow/views && sha256sum -c ../../../views/SHA256SUMS`. `doc/integration.rst` describes each view.
 
 ## Building
 
