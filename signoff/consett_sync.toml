@@ -115,6 +115,35 @@ names = ["u_scan_lockup"]
 reason = "scan lockup latch where chain 1 passes from the pclk flops to the clk flops"
 
 
+# HAND-OFF VIEWS
+# Each committed view equals the one make views just wrote. The netlist and GDS are not
+# committed, and their checksums below hold them.
+[[rebuilt]]
+committed = "views/consett_sync.lef"
+built = "build/flow/views/consett_sync.lef"
+
+[[rebuilt]]
+committed = "views/consett_sync_slow.lib"
+built = "build/flow/views/consett_sync_slow.lib"
+
+[[rebuilt]]
+committed = "views/consett_sync_fast.lib"
+built = "build/flow/views/consett_sync_fast.lib"
+
+[[rebuilt]]
+committed = "views/consett_sync_func.sdc"
+built = "build/flow/views/consett_sync_func.sdc"
+
+[[rebuilt]]
+committed = "views/consett_sync_shift.sdc"
+built = "build/flow/views/consett_sync_shift.sdc"
+
+# The checksums hold the built netlist and GDS, and a rebuilt Liberty to the same bytes too,
+# beyond the 1% its own items allow
+[[rebuilt]]
+committed = "views/SHA256SUMS"
+built = "build/flow/views/SHA256SUMS"
+
 # SECOND BENCHES
 # One-cycle events, hand-overs, idle accesses and rst_n in each cycle of an access, beside the
 # locked top-level bench
