@@ -1,7 +1,20 @@
 Releases
 ========
 
-The releases before 1.2, as the README described them when each was made. The run records are in this folder.
+The releases before 1.3, as the README described them when each was made. The run records are in this folder.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit b79d757. Its figures rest on run R14, one ``make signoff SIGNOFF_FLAGS=--record`` of commit 5140289 from an empty build folder, whose ``signoff`` run ended::
+
+    SIGNOFF PASS consett_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Commit 6eacf8b adds to 5140289 R14's views with their ``[[rebuilt]]`` entries, R14's renewed ``runs/signoff.csv``, the own check ``apb_reset_race``, the bench's ``SAMPLE_COUNT`` checks and documents. ``signoff run signoff/consett_sync.toml --release`` of 6eacf8b ran in a clean clone on a copy of R14's build folder, after ``make views`` had rebuilt the views there (``runs/excerpts/r14_release_bars.txt``)::
+
+    SIGNOFF PASS consett_sync: 31 passed; not applicable: frozen, levels, faults
+
+``make own-checks`` passed 24 of 24 and ``make own-checks-bad`` failed all 23 bad cases as expected on that commit and layout (``runs/excerpts/r14_own_checks.txt``). Release 1.2 carries the power recovery (76.74 mW on the workload) and two changes after freeze: ``presetn`` reaches the core clock only as data, and the sample counter stops with beat P - 4. Its RTL asserts the core reset at once, which release 1.3 mends (``runs/r15_release.rst``).
 
 Release 1.1
 -----------
