@@ -21,9 +21,12 @@ R15 takes commit 618c058, the eighth change after freeze (specification, RTL fre
    * - ECO last round, from round 2's database
      - 4d870ea
      - 23:45 to 01:49, the last try from 01:16
-   * - views, sign-off and own checks (``make signoff SIGNOFF_FLAGS=--record``, ECO kept)
+   * - views and sign-off (``make signoff SIGNOFF_FLAGS=--record``, ECO kept)
      - 4d870ea
-     - from 01:49
+     - 01:49 to 03:15
+   * - own checks and bad cases, on a copy of the flow folder beside the sign-off
+     - 4d870ea
+     - 01:58 to 02:50, ``power_breakdown`` and its bad case again at 03:20
 
 A clean ``make signoff`` at 4d870ea would run the same commands: the rebuffer step and rounds 1 and 2 behave as they did here, and the last round is the committed one. That was not run from an empty build folder.
 
@@ -90,4 +93,26 @@ The make target then failed, and a last round, which the Makefile now runs when 
 Sign-off
 --------
 
-The sign-off run started at 01:49 (views from 01:49, then ``signoff run --record`` and the own checks) and had not ended at this commit.
+Sign-off ran from 01:55 to 03:15 UTC, 81 minutes of it DRC with the kit's extra rules (``excerpts/r15_signoff.txt``):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 222 s
+   PASS  clocks       16 of 16 items passed, 403 s
+   PASS  gatesim      24 of 24 items passed, 685 s
+   PASS  rtl          6 of 6 items passed, 740 s
+   PASS  power        4 of 4 items passed, 749 s
+   PASS  drc          3 of 3 items passed, 4885 s
+   SIGNOFF PASS consett_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   slew/func/typ_1p20V_25C pass 138.86 ps (at most 150), u_peak/g_entry[11].best[7]$_DFF_PN0_/CLK; 0 of 6032 pins over
+
+Setup is +0.070 ns at the slow corner in ``func`` (+0.842 ns in ``shift``), hold +0.029 ns at the fast corner, power 77.08 mW on the workload (14.19 mW in the clock network), the static drop 1.15 mV (0.10%), 51,700 cells and 826,724 um2. The bench passed its 16 items, coverage 99.7% of lines and 99.4% of branches, and the mutants check caught 27 of 30 drawn and 19 of 20 control mutants, the same four survivors as R14's. ``runs/signoff.csv`` is this run's record.
+
+The own checks ran on a copy of R15's flow folder, with the sign-off folder linked, from the start of the sign-off on, so as not to wait for it. ``make own-checks`` passed 25 of 26 then; ``power_breakdown`` failed for want of the sign-off report, which did not yet exist, and passed when run again with the same command after the sign-off (table total 77.08 mW within 1% of sign-off's). ``make own-checks-bad`` failed 24 of its 25 bad cases as expected, and ``power_breakdown``'s when run again after the sign-off (``excerpts/r15_own_checks.txt``). The make target's own-check phase in R15's folder was stopped, since it repeats those commands. ``core_reset_race`` passed (2,605 trials) and its bad case failed; ``reset_clear_paths`` found no clear path past ``core_live`` to the 173 protected pins, and its bad case (the reference memory's enable without ``core_live``) failed.
+
+Release bars and CI
+-------------------
+
+The release bars (``signoff run --release``) have not been run on R15 at this commit.
+
+A clean-clone CI trial of 4d870ea (``.ci/run``, empty HOME) passed in 1,238 s beside R15's last ECO round (``excerpts/ci_trial_4d870ea.txt``). The commits after it change documents, views and run records only.

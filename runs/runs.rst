@@ -178,11 +178,11 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
      - r14_release
    * - R15
      - 618c058 (``rst_n`` taken at ``clk`` edges, ``core_live`` masks), flow 7ef4f3b (rebuffer chains out after the tree), ECO last round 4d870ea
-     - staged from one empty build folder: GDS, routed ECO (two rounds and a last round), views; sign-off running
-     - +0.070 (ECO, sign-off's extraction factors)
-     - 0.00 (ECO)
-     - +0.026 (ECO)
+     - staged from one empty build folder: GDS, routed ECO (two rounds and a last round), views, the full signoff run (SIGNOFF PASS, 29 passed) and the own checks
+     - +0.070 (signoff)
+     - 0.00 (signoff)
+     - +0.029 (signoff)
      - 0
-     - 0 (router)
-     - -
+     - 0 (signoff drc)
+     - 826,724
      - r15_release

@@ -2,62 +2,64 @@
 
 Consett-SYNC is the post-sleep resynchronization correlator of an NB-IoT/LTE-M modem, built as one flat hard macro (`consett_sync`) in IHP SG13G2 at 138.24 MHz. After a long sleep it captures a window of 4,096 samples, searches it over eight adjacent timing offsets at a time and sixteen frequency hypotheses, checks the secondary sequence after a short second capture, and returns a 64-bit correction record with an interrupt. Five 256x32 SRAMs hold the window and the reference taps.
 
-<img src="runs/img/r14_routed.png" width="360" alt="routed layout of run R14">
+<img src="runs/img/r15_routed.png" width="360" alt="routed layout of run R15">
 
-**Status: release 1.3 is in sign-off and not signed off yet. Release 1.2 (run R14, SIGNOFF PASS) is the last signed-off layout, and it is of the RTL before the core reset change.** Release 1.3 carries one RTL change after freeze on release 1.2: the core takes `rst_n` at `clk` edges, and `core_live` masks the memories, the bridge's answer and the outputs one edge ahead of the clear. That mends a race in which `rst_n` alone, falling just before the edge of a reference memory write, could lose the write while answering it as done, perform it while answering `pslverr`, or leave the addressed word and word 0 undefined. Its layout, run R15, is routed and through its ECO, and its sign-off run has not ended at this commit (`runs/r15_release.rst` holds what has run). The RTL was frozen at commit 145b9c9 and has been changed after freeze eight times, each with its reason and a proof or test (specification, RTL freeze). The outline is the frozen one: die 1,587.84 x 1,134.00 um (1.8006 mm2), core 1,547.52 x 1,103.76 um. The block is one level, so its own timing is its flat timing.
+**Status: release 1.3 is signed off (SIGNOFF PASS, run R15).** R15 takes the RTL of commit 618c058 to GDS from one empty build folder, in stages restarted from saved databases: the flow of 7ef4f3b from the clock tree on, ECO rounds one and two, a last ECO round from the second's database at 4d870ea, then views, sign-off and own checks at 4d870ea (`runs/r15_release.rst`). Its `signoff run --record` ended `SIGNOFF PASS consett_sync: 29 passed`. `make own-checks` passed 26 of 26 and `make own-checks-bad` failed all 25 bad cases as expected, on a copy of R15's flow folder (`runs/excerpts/r15_own_checks.txt`). The release bars (`signoff run --release`) have not been run on R15. The figures below are R15's, and the committed views in `views/` are its layout's.
+
+Release 1.3 carries one RTL change after freeze on release 1.2: the core takes `rst_n` at `clk` edges, and `core_live` masks the memories, the bridge's answer and the outputs one edge ahead of the clear. That mends a race in which `rst_n` alone, falling just before the edge of a reference memory write, could lose the write while answering it as done, perform it while answering `pslverr`, or leave the addressed word and word 0 undefined. The RTL was frozen at commit 145b9c9 and has been changed after freeze eight times, each with its reason and a proof or test (specification, RTL freeze). The outline is the frozen one: die 1,587.84 x 1,134.00 um (1.8006 mm2), core 1,547.52 x 1,103.76 um. The block is one level, so its own timing is its flat timing.
 
 ## Targets and results
 
-Run R14 (commit 5140289, release 1.2, the RTL before the core reset change), by sign-off unless the row names another source. R15's figures replace these once its sign-off has run.
+Run R15 (RTL of commit 618c058), by sign-off unless the row names another source.
 
-| target | required | measured | against release 1.1 (R12) |
+| target | required | measured | against release 1.2 (R14) |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 7.233 ns | WNS +0.050 ns (`func`), +0.858 ns (`shift`) | +0.004 ns |
-| hold, both corners, both modes | no negative slack | +0.024 ns at the fast corner | +0.023 ns |
+| core clock, slow corner, 5% OCV | 7.233 ns | WNS +0.070 ns (`func`), +0.842 ns (`shift`) | +0.050 ns, +0.858 ns |
+| hold, both corners, both modes | no negative slack | +0.029 ns at the fast corner | +0.024 ns |
 | electrical limits | slew, capacitance and fanout within Liberty and SDC | all pins within, every corner and mode | the same |
-| clock pin slew, typical corner | at most 150 ps | 135.6 ps at worst, 0 of 6,028 pins over | 84.4 ps |
-| clock skew, insertion (slow) | (no limit) | 0.548 ns, 2.212 ns | 0.519 ns, 2.056 ns |
+| clock pin slew, typical corner | at most 150 ps | 138.9 ps at worst, 0 of 6,032 pins over | 135.6 ps |
+| clock skew, insertion (slow) | (no limit) | 0.407 ns, 2.231 ns | 0.548 ns, 2.212 ns |
 | die area | at most 1,800,611 um2 (frozen outline) | 1,800,611 um2 | the same |
 | cycles per pass (±0.65 ms span) | at most 90 | 88.70 (444,209 cycles, 5,008 passes) | 88.70 |
-| power on the workload | at most 80 mW (release 1.2's goal) | 76.74 mW, of it 14.16 mW in the clock network | 94.10 mW, 29.86 mW |
-| static drop | within 3% | 1.06 mV (0.09%) at the worst rail | 1.42 mV (0.12%) |
-| bench runs | all pass | 16 of 16 items; gate-level, 24 of 24 runs on both netlists | 12 of 12 runs |
-| mutants | at least 85% and 70% | 90.0% of the draw and 95.0% of the control draw (27 and 19 caught) | 93.3%, 95% |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | 99.7%, 99.7% |
+| power on the workload | at most 80 mW (release 1.2's goal) | 77.08 mW, of it 14.19 mW in the clock network | 76.74 mW, 14.16 mW |
+| static drop | within 3% | 1.15 mV (0.10%) at the worst rail | 1.06 mV (0.09%) |
+| bench runs | all pass | 16 of 16 items; gate-level, 24 of 24 runs on both netlists | the same |
+| mutants | at least 85% and 70% | 90.0% of the draw and 95.0% of the control draw (27 and 19 caught) | 90.0%, 95.0% |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | 99.7%, 99.7% |
 | combiner latency | at most 9 cycles | 4 cycles (`make own-checks`) | 4 cycles |
-| placed cells | about 31,000 (statement of work); 48,272 planned at F = 1 (specification) | 52,003 (antenna diodes included), cell area 827,942 um2 | 51,955, 871,790 um2 |
+| placed cells | about 31,000 (statement of work); 48,272 planned at F = 1 (specification) | 51,700 (antenna diodes included), cell area 826,724 um2 | 52,003, 827,942 um2 |
 | netlist against RTL, equivalence | proved | `rtl` 6 of 6 and `equiv` 6 of 6 items | the same |
 | DRC, LVS, antennas | clean | 0 violations; LVS and antennas pass | the same |
 | signoff | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS |
 
 ## Power
 
-Sign-off's power check, typical corner, with the workload's activity (one beat a cycle, so the figure is the search's), summed by the own check `power_breakdown` (`runs/excerpts/r12_power_breakdown.txt`, `runs/excerpts/r14_power_breakdown.txt`). The clock gates count in the units that hold them.
+Sign-off's power check, typical corner, with the workload's activity (one beat a cycle, so the figure is the search's), summed by the own check `power_breakdown` (`runs/excerpts/r14_power_breakdown.txt`, `runs/excerpts/r15_power_breakdown.txt`). The clock gates count in the units that hold them.
 
-| kind | release 1.1 (R12) | release 1.2 (R14) |
+| kind | release 1.2 (R14) | release 1.3 (R15) |
 |---|---|---|
-| clock buffers and inverters | 29.60 mW (2,252 cells) | 12.42 mW (1,262 cells) |
-| flip-flops and latches | 28.73 mW (6,024 cells) | 26.50 mW (6,028 cells) |
-| memories | 17.88 mW (5 cells) | 17.86 mW (5 cells) |
-| clock gates | 0.25 mW (78 cells) | 1.74 mW (568 cells) |
-| data buffers and inverters | 7.79 mW (10,870 cells) | 8.04 mW (11,197 cells) |
-| other logic | 9.84 mW (28,746 cells) | 10.18 mW (28,933 cells) |
-| total | 94.10 mW | 76.74 mW |
+| clock buffers and inverters | 12.42 mW (1,262 cells) | 12.43 mW (1,274 cells) |
+| flip-flops and latches | 26.50 mW (6,028 cells) | 26.66 mW (6,032 cells) |
+| memories | 17.86 mW (5 cells) | 17.86 mW (5 cells) |
+| clock gates | 1.74 mW (568 cells) | 1.76 mW (574 cells) |
+| data buffers and inverters | 8.04 mW (11,197 cells) | 8.37 mW (11,179 cells) |
+| other logic | 10.18 mW (28,933 cells) | 10.01 mW (28,639 cells) |
+| total | 76.74 mW | 77.08 mW |
 
-| unit | release 1.1 (R12) | release 1.2 (R14) |
+| unit | release 1.2 (R14) | release 1.3 (R15) |
 |---|---|---|
-| top level (the clock tree) | 29.46 mW | 10.38 mW |
-| u_correlator | 28.04 mW | 30.78 mW |
-| u_window | 20.73 mW | 21.13 mW |
-| u_combiner | 4.42 mW | 5.18 mW |
-| u_ref_store | 3.95 mW | 3.87 mW |
-| u_peak | 1.64 mW | 1.91 mW |
-| u_correction | 1.57 mW | 0.10 mW |
-| u_regs | 1.56 mW | 1.32 mW |
-| u_capture | 0.94 mW | 0.96 mW |
-| u_bist | 0.79 mW | 0.11 mW |
-| u_apb_bridge | 0.62 mW | 0.63 mW |
-| u_sequencer | 0.35 mW | 0.36 mW |
+| top level (the clock tree) | 10.38 mW | 10.50 mW |
+| u_correlator | 30.78 mW | 30.84 mW |
+| u_window | 21.13 mW | 21.17 mW |
+| u_combiner | 5.18 mW | 5.28 mW |
+| u_ref_store | 3.87 mW | 3.88 mW |
+| u_peak | 1.91 mW | 1.92 mW |
+| u_correction | 0.10 mW | 0.11 mW |
+| u_regs | 1.32 mW | 1.32 mW |
+| u_capture | 0.96 mW | 0.93 mW |
+| u_bist | 0.11 mW | 0.12 mW |
+| u_apb_bridge | 0.63 mW | 0.63 mW |
+| u_sequencer | 0.36 mW | 0.36 mW |
 
 ## Closed and open
 
@@ -69,8 +71,8 @@ Closed:
 - CI (`make ci`): a clean-clone trial of commit 4d870ea passed in 1,238 s (21 min) beside R15's last ECO round (`runs/excerpts/ci_trial_4d870ea.txt`), just over the aim of 20 min.
 - The self-checking bench (twelve runs, with `SAMPLE_COUNT` read after every record whose check ran), two second benches under sign-off's `[[extra_bench]]` (`tb/consett_sync_events_tb.sv` with eight runs, `tests/own/correction_reset_tb.sv`), mutants and coverage in CI.
 - Flow from synthesis to GDS, with the clock tree designed by level (buffer list, no dummy loads, clock gates copied beside their flops, one `sg13g2_buf_4` below each gate), rebuffer chains of four or more taken out after the tree's repair, and an ECO on the routed database that repairs against each corner's extraction in two rounds and, if they miss, a last round that estimates repaired nets from placement and sizes up drivers still over their limits, measures its result and fails when that misses.
-- The project's own checks, each seen to fail on its bad input by `make own-checks-bad`: on R14's layout with commit 6eacf8b, 24 of 24 passed and all 23 bad cases failed as expected (`runs/excerpts/r14_own_checks.txt`). The two checks added with the core reset change, `core_reset_race` and `reset_clear_paths`, and the checks mended for its new ports, passed on the new RTL and on R15's placed database, and each failed on its bad input (`runs/r15_release.rst`); the whole set has not yet run on R15's layout.
-- The netlist and GDS are out of the repository; `make views` builds them and `views/SHA256SUMS` holds them (absent at this commit, with the other views).
+- The project's own checks, each seen to fail on its bad input by `make own-checks-bad`: on R15's layout with commit 4d870ea, 26 of 26 passed and all 25 bad cases failed as expected (`runs/excerpts/r15_own_checks.txt`), `core_reset_race` and `reset_clear_paths` among them.
+- The netlist and GDS are out of the repository; `make views` builds them and `views/SHA256SUMS` holds them.
 - Releases 1.2 (run R14), 1.1 (run R12) and the releases before them (`runs/releases.rst`).
 
 Open and known weaknesses:
@@ -81,7 +83,7 @@ Open and known weaknesses:
 - The own check `reset_clear_paths` is structural: it shows that no path from the clear reaches a protected pin with `core_live` at 0, and takes the three masked outputs' registers as 0 once their data input is constant 0. It reports, and does not judge, the memories' address, data, `A_WEN`, `A_REN` and `A_BIST_EN` pins that the clear still reaches.
 - `apb_reset_race` models metastability only as a clean capture up to one edge late, with zero delay on the asynchronous clears, on a generic gate netlist of the bridge, and runs one scenario (a write, then a write in flight).
 - The flow's removal of rebuffer chains finds no instance whose name holds an escaped bracket, so chains inside arrayed instances stay (R15: 32 cells in six chains of 4 to 10 in two correlator lanes, as R14 had them).
-- Mutant survivors in CI on commit 4d870ea (90.0% of the draw and 95.0% of the control draw by the main bench alone): `select_done` without its reset in the correction unit, which no run can catch since the gate opens during reset and `select_done` then takes 0 at the first clock edge of any reset (it differs only for a reset shorter than one cycle, against the specification's 29); bit 30 of the peak table's held copy and bit 18 of a best metric's read-back, which are always 0 since every metric is below 2^17 (specification, arithmetic); and in the control draw `window_valid` stuck at 1 in the correlator, argued equivalent by reading, not proved: the extra accumulate cycles fall in the ninth, invalid step of each segment or while idle, every segment restarts its sums with `first`, and the holding register loads only on a valid last step.
+- Mutant survivors in R15 (90.0% of the draw and 95.0% of the control draw, by the main bench alone too, as in CI on commit 4d870ea): `select_done` without its reset in the correction unit, which no run can catch since the gate opens during reset and `select_done` then takes 0 at the first clock edge of any reset (it differs only for a reset shorter than one cycle, against the specification's 29); bit 30 of the peak table's held copy and bit 18 of a best metric's read-back, which are always 0 since every metric is below 2^17 (specification, arithmetic); and in the control draw `window_valid` stuck at 1 in the correlator, argued equivalent by reading, not proved: the extra accumulate cycles fall in the ninth, invalid step of each segment or while idle, every segment restarts its sums with `first`, and the holding register loads only on a valid last step.
 - The project's own clock slew checks hold every clock pin to its Liberty limit, and the flow has no check against sign-off's 150 ps at the typical corner before sign-off.
 - `bist_dout` holds its value while BIST is off; the interface description defines it only for requests that reach the memories with `A_BIST_EN` high.
 - Cell count: the statement of work's estimate of 31,000 is below the specification's planned size at F = 1 (specification, planned size).
@@ -90,7 +92,7 @@ Open and known weaknesses:
 
 ## Hand-off views
 
-At this commit `views/` is absent: release 1.2's views, of R14's layout and at commit b79d757, describe the RTL before the core reset change, and R15's come back with its sign-off. The views are the abstract `consett_sync.lef`, the timing models `consett_sync_slow.lib` and `consett_sync_fast.lib`, the constraints of each mode `consett_sync_func.sdc` and `consett_sync_shift.sdc`, and `SHA256SUMS` with the SHA-256 of every view, the netlist `consett_sync.v` and the layout `consett_sync.gds` included. The netlist and GDS are not committed: after the flow (`make final eco`), `make views` builds all the views into `build/flow/views`, the parasitics of each corner too, and `make views-commit` copies the committed ones into `views/`. Each text view's first line says that `make views` generated it, and the GDS is the ECO's GDS with the write dates of its records set to zero (`scripts/clear_gds_dates.py`), so that a rebuild of the same layout gives the same bytes. Sign-off's rebuilt check holds each committed view and `SHA256SUMS` to the ones just built, so the built netlist and GDS are held to their committed checksums byte for byte. To check by hand after `make views`: `cd build/flow/views && sha256sum -c ../../../views/SHA256SUMS`. `doc/integration.rst` describes each view.
+`views/` holds release 1.3's views of R15's layout: the abstract `consett_sync.lef`, the timing models `consett_sync_slow.lib` and `consett_sync_fast.lib`, the constraints of each mode `consett_sync_func.sdc` and `consett_sync_shift.sdc`, and `SHA256SUMS` with the SHA-256 of every view, the netlist `consett_sync.v` and the layout `consett_sync.gds` included. The netlist and GDS are not committed: after the flow (`make final eco`), `make views` builds all the views into `build/flow/views`, the parasitics of each corner too, and `make views-commit` copies the committed ones into `views/`. Each text view's first line says that `make views` generated it, and the GDS is the ECO's GDS with the write dates of its records set to zero (`scripts/clear_gds_dates.py`), so that a rebuild of the same layout gives the same bytes. Sign-off's rebuilt check holds each committed view and `SHA256SUMS` to the ones just built, so the built netlist and GDS are held to their committed checksums byte for byte. To check by hand after `make views`: `cd build/flow/views && sha256sum -c ../../../views/SHA256SUMS`. `doc/integration.rst` describes each view.
 
 ## Building
 
@@ -107,4 +109,4 @@ The project needs the tools installed on its machine: OpenROAD-flow-scripts, Yos
 | `make eco`, `make views`, `make views-commit` | the ECO on the routed database (redone only when that database or the ECO's scripts change; it fails when its final database misses setup, hold or the electrical limits), the hand-off views from its result, and their copy into `views/` |
 | `make own-checks`, `make own-checks-bad` | the project's own checks on the final database, and each on its bad input |
 
-Runs and their records are in `runs/` (`runs/runs.rst`), and the releases before 1.2 in `runs/releases.rst`. `runs/signoff.csv` is written by `signoff run ... --record` (R14), and later runs are held to it. Items that `signoff` judges and that stay open would be listed in `signoff/pending`; release 1.2 has none, and the file is absent.
+Runs and their records are in `runs/` (`runs/runs.rst`), and the releases before 1.3 in `runs/releases.rst`. `runs/signoff.csv` is written by `signoff run ... --record` (R15), and later runs are held to it. Items that `signoff` judges and that stay open would be listed in `signoff/pending`; release 1.3 has none, and the file is absent.
