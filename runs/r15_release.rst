@@ -113,6 +113,12 @@ The own checks ran on a copy of R15's flow folder, with the sign-off folder link
 Release bars and CI
 -------------------
 
-The release bars (``signoff run --release``) have not been run on R15 at this commit.
+Commit c4a10bf adds R15's views with their ``[[rebuilt]]`` entries and R15's ``runs/signoff.csv``. ``signoff run signoff/consett_sync.toml --release`` of c4a10bf ran in a clean clone on a copy of R15's flow folder, after ``make views`` had rebuilt the views there, from 03:21 to 03:43 UTC (``excerpts/r15_release_bars.txt``)::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS consett_sync: 30 passed; not applicable: lock, frozen, levels, faults
+
+That clone lay outside the project's home, so ``lock`` had no locked files to compare; in R15's own run it passed its 2 items.
 
 A clean-clone CI trial of 4d870ea (``.ci/run``, empty HOME) passed in 1,238 s beside R15's last ECO round (``excerpts/ci_trial_4d870ea.txt``). The commits after it change documents, views and run records only.

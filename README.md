@@ -4,7 +4,7 @@ Consett-SYNC is the post-sleep resynchronization correlator of an NB-IoT/LTE-M m
 
 <img src="runs/img/r15_routed.png" width="360" alt="routed layout of run R15">
 
-**Status: release 1.3 is signed off (SIGNOFF PASS, run R15).** R15 takes the RTL of commit 618c058 to GDS from one empty build folder, in stages restarted from saved databases: the flow of 7ef4f3b from the clock tree on, ECO rounds one and two, a last ECO round from the second's database at 4d870ea, then views, sign-off and own checks at 4d870ea (`runs/r15_release.rst`). Its `signoff run --record` ended `SIGNOFF PASS consett_sync: 29 passed`. `make own-checks` passed 26 of 26 and `make own-checks-bad` failed all 25 bad cases as expected, on a copy of R15's flow folder (`runs/excerpts/r15_own_checks.txt`). The release bars (`signoff run --release`) have not been run on R15. The figures below are R15's, and the committed views in `views/` are its layout's.
+**Status: release 1.3 is signed off (SIGNOFF PASS, run R15).** R15 takes the RTL of commit 618c058 to GDS from one empty build folder, in stages restarted from saved databases: the flow of 7ef4f3b from the clock tree on, ECO rounds one and two, a last ECO round from the second's database at 4d870ea, then views, sign-off and own checks at 4d870ea (`runs/r15_release.rst`). Its `signoff run --record` ended `SIGNOFF PASS consett_sync: 29 passed`. `make own-checks` passed 26 of 26 and `make own-checks-bad` failed all 25 bad cases as expected, on a copy of R15's flow folder (`runs/excerpts/r15_own_checks.txt`). The release bars passed on commit c4a10bf, which adds R15's views with their rebuilt entries and its `runs/signoff.csv`: `signoff run signoff/consett_sync.toml --release` in a clean clone on a copy of R15's flow folder, after `make views` had rebuilt the views there, ended `SIGNOFF PASS consett_sync: 30 passed` with `rebuilt` (6 of 6) and `record` (18 of 18) among them; `lock` had nothing to compare there, since that clone lay outside the project's home, and passed in R15's own run (`runs/excerpts/r15_release_bars.txt`). This commit differs from c4a10bf only in documents and run records. The figures below are R15's, and the committed views in `views/` are its layout's.
 
 Release 1.3 carries one RTL change after freeze on release 1.2: the core takes `rst_n` at `clk` edges, and `core_live` masks the memories, the bridge's answer and the outputs one edge ahead of the clear. That mends a race in which `rst_n` alone, falling just before the edge of a reference memory write, could lose the write while answering it as done, perform it while answering `pslverr`, or leave the addressed word and word 0 undefined. The RTL was frozen at commit 145b9c9 and has been changed after freeze eight times, each with its reason and a proof or test (specification, RTL freeze). The outline is the frozen one: die 1,587.84 x 1,134.00 um (1.8006 mm2), core 1,547.52 x 1,103.76 um. The block is one level, so its own timing is its flat timing.
 
