@@ -278,6 +278,10 @@ own-checks:
 		$(OPENROAD) scripts/report_cloned_registers.tcl,registers cloned|^(PASS|FAIL))
 	@$(call own_check,combiner_latency,WORK=$(OWN_WORK)/combiner_latency scripts/check_combiner_latency.sh)
 
+# One-LSB errors of the twiddle table: the bench's frequency run passes on the RTL and fails with
+# D[78] one lower and with C[209] one higher
+	@$(call own_check,twiddle_faults,WORK=$(OWN_WORK)/twiddle_faults scripts/check_twiddle_faults.sh,^(control|caught|missed|PASS|FAIL))
+
 # Power by kind, unit and clock tree level from sign-off's power table, held to its total
 	@$(call own_check,power_breakdown,WORK=$(OWN_WORK)/power_breakdown python3 scripts/report_power.py)
 
@@ -402,6 +406,10 @@ own-checks-bad:
 	@$(call own_bad_case,combiner_latency,WORK=$(OWN_BAD_WORK)/combiner_latency \
 		scripts/check_combiner_latency.sh tests/cases/own/combiner_six_stages_late.patch, \
 		^FAIL combiner latency [0-9]+ cycles. over the limit of 9)
+
+# An entry of the twiddle table moved by 0, which leaves the table as it is
+	@$(call own_bad_case,twiddle_faults,WORK=$(OWN_BAD_WORK)/twiddle_faults \
+		scripts/check_twiddle_faults.sh 78 D 0,^FAIL 1 of 1 table faults pass the frequency run)
 
 # The power table without the memories' rows, and no power table
 	@$(call own_bad_case,power_breakdown,python3 tests/cases/own/power_table_without_cells.py \

@@ -156,6 +156,7 @@ class Case:
     peak_tolerance: int = PEAK_TOLERANCE
     min_hypothesis_ratio: float = 1.2
     phases: tuple = None       # PHASE values in place of the firmware's rule
+    level: bool = False        # every hypothesis rotates all segments alike, so none stands out
 
 
 # SKIP MARGINS
@@ -220,7 +221,26 @@ CASES = [
          sec_shift=1, hypothesis=8),
 ]
 
+# Each twiddle_lsb case gives all eleven segments one PHASE, so every hypothesis rotates all its
+# segment sums by one entry, and its sums are the common sum rotated. The samples saturate with
+# the signs of the taps, so the real part of each segment sum at the sync is 1,870 or -1,922
+# (the cover undoes the sign) and the eleven add coherently: an entry one LSB off moves that
+# hypothesis's sum by at least 11 x 7 = 77 in one part, more than the 64 that the metric drops.
+# The hypotheses then lie level, and h* falls to the rounding. Between them the cases give
+# every entry to some hypothesis (asserted in main), and the model's check 'one-LSB twiddle
+# errors' shows that every one-LSB error of either part of any entry changes the expected words
+# of some case. The PHASE values were found by a randomized greedy search for a small cover of
+# the 256 entries, which is not kept; the assertion checks its result.
+TWIDDLE_LSB_PHASES = (12, 44, 68, 74, 100, 147, 234, 252, 276, 305, 348, 540, 572, 620, 627,
+                      852, 884, 900, 948, 960, 972)
+CASES += [
+    Case(f"twiddle_lsb_{n:02d}", seed=20 + n, groups=1, base=1240, nominal=1248, true_offset=1244,
+         signal_rms=1000.0, noise=0.0, level=True, peak=1244, phases=(value,) * 11)
+    for n, value in enumerate(TWIDDLE_LSB_PHASES)
+]
+
 TWIDDLE_SWEEPS = ["twiddle_a", "twiddle_b"]
+TWIDDLE_LSB_CASES = [case.name for case in CASES if case.name.startswith("twiddle_lsb_")]
 
 
 def search_end(case, lanes):
@@ -231,6 +251,15 @@ def search_end(case, lanes):
 
 def phase(start):
     return (14 * start + 15) // 30 % 1024
+
+
+def twiddle_lsb_uses_every_entry():
+    indices = set()
+    for case in CASES:
+        if case.name in TWIDDLE_LSB_CASES:
+            assert case.segment_count == 11 and len(set(case.phases)) == 1, case.name
+            indices |= {int(model.twiddle_index(h, case.phases[0])) for h in range(model.HYPOTHESES)}
+    return indices == set(range(256))
 
 
 def sweep_reaches_every_twiddle():
@@ -333,6 +362,9 @@ def check_peak(case, result):
     if case.peak is not None:
         assert result.t_peak == case.peak, (case.name, result.t_peak)
     assert abs(result.t_peak - case.true_offset) <= case.peak_tolerance, (case.name, result.t_peak)
+    if case.level:
+        assert case.hypothesis is None, case.name
+        return
     assert result.h_star == case.hypothesis, (case.name, result.h_star)
 
     best = result.peak_table[result.h_star, 0]
@@ -379,6 +411,7 @@ def differences(root=CASE_ROOT, cases=CASES):
 
 def main():
     assert sweep_reaches_every_twiddle()
+    assert twiddle_lsb_uses_every_entry()
     parser = argparse.ArgumentParser(description="Write the test cases under tests/cases.")
     parser.add_argument("--check", action="store_true",
                         help="regenerate in memory and compare with the files on disk")

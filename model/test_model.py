@@ -343,6 +343,62 @@ def faulty_cases():
     return check_cases(corrupt="small")
 
 
+# ONE-LSB TWIDDLE ERRORS
+# The bench compares the RTL's outputs with expected.mem, so an error in the RTL's table that
+# changes some case's expected words fails the bench. Each error here is one part of one entry
+# moved by one LSB, wrapped to 9 bits as the RTL's literal would be.
+
+def twiddle_error_seen(cases, entry, part, delta):
+    table = model.TWIDDLE_C if part == "C" else model.TWIDDLE_D
+    kept = int(table[entry])
+    table[entry] = (kept + delta + 256) % 512 - 256
+    try:
+        for name, registers, reference, stream, expected, used in cases:
+            if entry in used:
+                result = model.run_model(registers, reference, stream, model.COMBINER_LANES, expected[71])
+                if model.expected_words(result, expected[70]) != expected:
+                    return name
+    finally:
+        table[entry] = kept
+    return None
+
+
+def check_twiddle_errors(leave_out=()):
+    failures = []
+    cases = []
+    for case in gen_cases.CASES:
+        if case.name in leave_out:
+            continue
+        registers, reference, stream, expected = model.read_case(gen_cases.CASE_ROOT / case.name)
+        config = model.decode_config(registers)
+        segments = config.segment_count
+        hypotheses = [model.ZERO_HYPOTHESIS] if segments == 1 else range(model.HYPOTHESES)
+        used = set()
+        for h in hypotheses:
+            used |= {int(i) for i in model.twiddle_index(h, config.phases[:segments])}
+        cases.append((case.name, registers, reference, stream, expected, used))
+    # the cheapest cases first, since the first that shows an error is enough
+    cases.sort(key=lambda item: (len(item[3]), item[0]))
+
+    missed = []
+    for entry in range(256):
+        for part in ("C", "D"):
+            for delta in (1, -1):
+                if twiddle_error_seen(cases, entry, part, delta) is None:
+                    missed.append(f"{part}[{entry}]{delta:+d}")
+    if missed:
+        failures.append(f"{len(missed)} of 1024 one-LSB errors change no case's expected words: "
+                        + " ".join(missed[:80]))
+    return failures
+
+
+def faulty_twiddle_errors():
+    # without the case that gives entries 78 and 209 to a hypothesis at every segment
+    leave_out = [name for name, value in zip(gen_cases.TWIDDLE_LSB_CASES, gen_cases.TWIDDLE_LSB_PHASES)
+                 if {78, 209} & {int(model.twiddle_index(h, value)) for h in range(model.HYPOTHESES)}]
+    return check_twiddle_errors(leave_out)
+
+
 def check_regeneration(edit=None):
     failures = []
     for case in gen_cases.CASES:
@@ -372,6 +428,7 @@ CHECKS = [
     ("divider rules", check_divider, faulty_divider),
     ("metric range", check_metric_range, faulty_metric_range),
     ("cases against a fresh computation", check_cases, faulty_cases),
+    ("one-LSB twiddle errors", check_twiddle_errors, faulty_twiddle_errors),
     ("regeneration", check_regeneration, faulty_regeneration),
 ]
 

@@ -1058,7 +1058,7 @@ module consett_sync_tb;
   task automatic test_frequency();
     case_options_t options;
     logic [63:0] record;
-    $display("run frequency covers DR-1 (two-segment LTE-M, one-segment flag, rule and search length) and DR-2 (hypothesis 0, segment 5), full-scale metrics, and half the twiddle table");
+    $display("run frequency covers DR-1 (two-segment LTE-M, one-segment flag, rule and search length) and DR-2 (hypothesis 0, segment 5), full-scale metrics, half the twiddle table, and one-LSB errors of every twiddle entry");
     options = default_options();
     options.by_command = 1'b1;
     run_case("ltem_two", options);
@@ -1105,6 +1105,21 @@ module consett_sync_tb;
     run_case("twiddle_b", options);
     if (case_segments[3:0] != 11 || expected[1][31:28] != 8)
       fail("twiddle_b does not expect hypothesis 8 over eleven segments");
+
+    // ONE-LSB TWIDDLE ERRORS
+    // Each twiddle_lsb case gives all eleven segments one PHASE, so that every hypothesis turns
+    // all its segment sums by one entry. Between them the cases give every entry to some
+    // hypothesis, and an entry one LSB off in either part changes that hypothesis's metrics
+    // (the model's check of one-LSB twiddle errors).
+    for (int n = 0; n < TWIDDLE_LSB_CASES; n++) begin
+      options = default_options();
+      options.poll_cycles = 0;
+      run_case($sformatf("twiddle_lsb_%02d", n), options);
+      if (case_segments[3:0] != 11)
+        fail($sformatf("twiddle_lsb_%02d does not search eleven segments", n));
+    end
+    if (file_exists($sformatf("tests/cases/twiddle_lsb_%02d/expected.mem", TWIDDLE_LSB_CASES)))
+      fail($sformatf("more than %0d twiddle_lsb cases, and the bench runs %0d", TWIDDLE_LSB_CASES, TWIDDLE_LSB_CASES));
   endtask
 
   // RUN: SECONDARY CHECK

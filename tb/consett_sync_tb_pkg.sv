@@ -51,6 +51,7 @@ package consett_sync_tb_pkg;
   localparam int CAPTURE_SAMPLES    = 4096;
   localparam int REFERENCE_WORDS    = 256;
   localparam int SEGMENT_REGISTERS  = 11;
+  localparam int TWIDDLE_LSB_CASES  = 21;   // tests/cases/twiddle_lsb_00 to _20
   localparam int HYPOTHESES         = 16;
   localparam int BIST_MEMORIES      = 5;
   localparam int RESET_CLK_PERIODS  = 29;
