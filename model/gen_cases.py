@@ -227,9 +227,9 @@ CASES = [
 # (the cover undoes the sign) and the eleven add coherently: an entry one LSB off moves that
 # hypothesis's sum by at least 11 x 7 = 77 in one part, more than the 64 that the metric drops.
 # The hypotheses then lie level, and h* falls to the rounding. Between them the cases give
-# every entry to some hypothesis (asserted in main), and the model's check 'one-LSB twiddle
-# errors' shows that every one-LSB error of either part of any entry changes the expected words
-# of some case. The PHASE values were found by a randomized greedy search for a small cover of
+# every entry to some hypothesis (asserted in main), and the model's check 'twiddle errors'
+# shows that every one-LSB error of either part of any entry changes the expected words of
+# some case. The PHASE values were found by a randomized greedy search for a small cover of
 # the 256 entries, which is not kept; the assertion checks its result.
 TWIDDLE_LSB_PHASES = (12, 44, 68, 74, 100, 147, 234, 252, 276, 305, 348, 540, 572, 620, 627,
                       852, 884, 900, 948, 960, 972)

@@ -343,15 +343,28 @@ def faulty_cases():
     return check_cases(corrupt="small")
 
 
-# ONE-LSB TWIDDLE ERRORS
+# TWIDDLE ERRORS
 # The bench compares the RTL's outputs with expected.mem, so an error in the RTL's table that
 # changes some case's expected words fails the bench. Each error here is one part of one entry
-# moved by one LSB, wrapped to 9 bits as the RTL's literal would be.
+# moved by one LSB up or down, or with one of its nine bits inverted, as a 9-bit literal would
+# hold it: 1,024 one-LSB errors and 4,608 bit errors, 5,120 distinct values in all.
 
-def twiddle_error_seen(cases, entry, part, delta):
+def twiddle_errors():
+    errors = {}
+    for entry in range(256):
+        for part, table in (("C", model.TWIDDLE_C), ("D", model.TWIDDLE_D)):
+            value = int(table[entry])
+            changed = [(value + delta + 256) % 512 - 256 for delta in (1, -1)]
+            changed += [(((value & 511) ^ (1 << bit)) + 256) % 512 - 256 for bit in range(9)]
+            for wrong in changed:
+                errors.setdefault((entry, part, wrong), None)
+    return list(errors)
+
+
+def twiddle_error_seen(cases, entry, part, wrong):
     table = model.TWIDDLE_C if part == "C" else model.TWIDDLE_D
     kept = int(table[entry])
-    table[entry] = (kept + delta + 256) % 512 - 256
+    table[entry] = wrong
     try:
         for name, registers, reference, stream, expected, used in cases:
             if entry in used:
@@ -376,24 +389,31 @@ def check_twiddle_errors(leave_out=()):
         used = set()
         for h in hypotheses:
             used |= {int(i) for i in model.twiddle_index(h, config.phases[:segments])}
-        cases.append((case.name, registers, reference, stream, expected, used))
-    # the cheapest cases first, since the first that shows an error is enough
-    cases.sort(key=lambda item: (len(item[3]), item[0]))
+        # a case shows an error only if the true table gives its expected words
+        start = time.perf_counter()
+        result = model.run_model(registers, reference, stream, model.COMBINER_LANES, expected[71])
+        seconds = time.perf_counter() - start
+        if model.expected_words(result, expected[70]) != expected:
+            failures.append(f"{case.name}: expected.mem differs from the model with the true table")
+            continue
+        cases.append((seconds, (case.name, registers, reference, stream, expected, used)))
+    # the quickest cases first, since the first that shows an error is enough
+    cases = [item for _, item in sorted(cases, key=lambda pair: (pair[0], pair[1][0]))]
 
+    errors = twiddle_errors()
     missed = []
-    for entry in range(256):
-        for part in ("C", "D"):
-            for delta in (1, -1):
-                if twiddle_error_seen(cases, entry, part, delta) is None:
-                    missed.append(f"{part}[{entry}]{delta:+d}")
+    for entry, part, wrong in errors:
+        if twiddle_error_seen(cases, entry, part, wrong) is None:
+            table = model.TWIDDLE_C if part == "C" else model.TWIDDLE_D
+            missed.append(f"{part}[{entry}]={wrong} (not {int(table[entry])})")
     if missed:
-        failures.append(f"{len(missed)} of 1024 one-LSB errors change no case's expected words: "
-                        + " ".join(missed[:80]))
+        failures.append(f"{len(missed)} of {len(errors)} table errors change no case's expected words: "
+                        + ", ".join(missed[:40]))
     return failures
 
 
 def faulty_twiddle_errors():
-    # without the case that gives entries 78 and 209 to a hypothesis at every segment
+    # without the cases that give entries 78 and 209 to a hypothesis at every segment
     leave_out = [name for name, value in zip(gen_cases.TWIDDLE_LSB_CASES, gen_cases.TWIDDLE_LSB_PHASES)
                  if {78, 209} & {int(model.twiddle_index(h, value)) for h in range(model.HYPOTHESES)}]
     return check_twiddle_errors(leave_out)
@@ -428,7 +448,7 @@ CHECKS = [
     ("divider rules", check_divider, faulty_divider),
     ("metric range", check_metric_range, faulty_metric_range),
     ("cases against a fresh computation", check_cases, faulty_cases),
-    ("one-LSB twiddle errors", check_twiddle_errors, faulty_twiddle_errors),
+    ("twiddle errors", check_twiddle_errors, faulty_twiddle_errors),
     ("regeneration", check_regeneration, faulty_regeneration),
 ]
 

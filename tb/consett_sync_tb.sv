@@ -1109,8 +1109,8 @@ module consett_sync_tb;
     // ONE-LSB TWIDDLE ERRORS
     // Each twiddle_lsb case gives all eleven segments one PHASE, so that every hypothesis turns
     // all its segment sums by one entry. Between them the cases give every entry to some
-    // hypothesis, and an entry one LSB off in either part changes that hypothesis's metrics
-    // (the model's check of one-LSB twiddle errors).
+    // hypothesis, and an entry one LSB off in either part changes the expected words of some
+    // case (the model's check of twiddle errors).
     for (int n = 0; n < TWIDDLE_LSB_CASES; n++) begin
       options = default_options();
       options.poll_cycles = 0;
