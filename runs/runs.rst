@@ -186,3 +186,13 @@ Each row is one flow run at 8 threads. WNS and TNS are setup at the slow corner 
      - 0 (signoff drc)
      - 826,724
      - r15_release
+   * - R16
+     - 618c058, at commit 5bfb4e1 (the twiddle table's tests added; flow as R15's)
+     - one ``make signoff`` of one commit from an empty build folder: GDS, routed ECO (two rounds and the last round), views equal byte for byte to R15's, the full signoff run (SIGNOFF PASS, 31 passed) and the own checks
+     - +0.070 (signoff)
+     - 0.00 (signoff)
+     - +0.029 (signoff)
+     - 0
+     - 0 (signoff drc)
+     - 826,724
+     - r16_release
