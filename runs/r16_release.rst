@@ -1,7 +1,7 @@
 R16 The twiddle table's tests under sign-off
 =============================================
 
-R16 takes commit 5bfb4e1 to GDS and through sign-off in one ``make signoff``, which ended with status 0, (no ``--record``, so ``runs/signoff.csv`` stays R15's and ``record`` holds R16 to it), at 8 threads with an empty HOME, in a clean clone whose build folder started empty. 5bfb4e1 has the RTL, constraints and flow of R15's commit 4d870ea; it adds the bench's 21 ``twiddle_lsb`` cases, the model's check ``twiddle errors`` and the own check ``twiddle_faults``. A first attempt at R16 on another machine reached its views and was lost with that machine before its sign-off; nothing of it is kept but the CI trial of a03a9f7 that ran beside it (``excerpts/ci_trial_a03a9f7.txt``).
+R16 takes commit 5bfb4e1 to GDS and through sign-off in one ``make signoff`` (no ``--record``, so ``runs/signoff.csv`` stays R15's and ``record`` holds R16 to it), which ended with status 0, at 8 threads with an empty HOME, in a clean clone whose build folder started empty. 5bfb4e1 has the RTL, constraints and flow of R15's commit 4d870ea; it adds the bench's 21 ``twiddle_lsb`` cases, the model's check ``twiddle errors`` and the own check ``twiddle_faults``. A first attempt at R16 on another machine reached its views and was lost with that machine before its sign-off; nothing of it is kept but the CI trial of a03a9f7 that ran beside it (``excerpts/ci_trial_a03a9f7.txt``).
 
 .. list-table::
    :header-rows: 1

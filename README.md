@@ -4,7 +4,7 @@ Consett-SYNC is the post-sleep resynchronization correlator of an NB-IoT/LTE-M m
 
 <img src="runs/img/r16_routed.png" width="360" alt="routed layout of runs R15 and R16">
 
-**Status: release 1.3 is signed off (SIGNOFF PASS, run R15), and run R16 rebuilt its layout from an empty build folder and signed it off again at commit 5bfb4e1.** R15 takes the RTL of commit 618c058 to GDS from one empty build folder, in stages restarted from saved databases: the flow of 7ef4f3b from the clock tree on, ECO rounds one and two, a last ECO round from the second's database at 4d870ea, then views, sign-off and own checks at 4d870ea (`runs/r15_release.rst`). Its `signoff run --record` ended `SIGNOFF PASS consett_sync: 29 passed`. The release bars passed on commit c4a10bf, which adds R15's views with their rebuilt entries and its `runs/signoff.csv`: `signoff run signoff/consett_sync.toml --release` in a clean clone on a copy of R15's flow folder, after `make views` had rebuilt the views there, ended `SIGNOFF PASS consett_sync: 30 passed` with `rebuilt` (6 of 6) and `record` (18 of 18) among them (`runs/excerpts/r15_release_bars.txt`). Commits a934f56 and a03a9f7 add the 21 `twiddle_lsb` bench cases, the model's check `twiddle errors` and the own check `twiddle_faults`, and change no RTL, constraint or flow file. R16 is one `make signoff` of 5bfb4e1, which holds them, in a clean clone with an empty build folder and HOME (`runs/r16_release.rst`): every stage gave R15's figures, `make views` built views equal byte for byte to the committed ones, GDS and netlist included, and its `signoff run` ended `SIGNOFF PASS consett_sync: 31 passed`, with `lock` (2 of 2), `rebuilt` (6 of 6) and `record` (18 of 18, against R15's `runs/signoff.csv`) among them (`runs/excerpts/r16_signoff.txt`). In R16's `make signoff`, which ended with status 0, `make own-checks` then passed 27 of 27, `twiddle_faults` among them, and `make own-checks-bad` saw all 26 bad cases fail as expected (`runs/excerpts/r16_own_checks.txt`); R15's had passed 26 of 26 and 25 of 25 (`runs/excerpts/r15_own_checks.txt`). The figures below are R15's, which R16 repeated to the last digit, and the committed views in `views/` are its layout's. A clean-clone CI trial of a03a9f7 passed in 993 s (`runs/excerpts/ci_trial_a03a9f7.txt`); the commits after it change run records and documents only.
+**Status: release 1.3 is signed off (SIGNOFF PASS, run R15), and run R16 rebuilt its layout from an empty build folder and signed it off again at commit 5bfb4e1.** R15 takes the RTL of commit 618c058 to GDS from one empty build folder, in stages restarted from saved databases: the flow of 7ef4f3b from the clock tree on, ECO rounds one and two, a last ECO round from the second's database at 4d870ea, then views, sign-off and own checks at 4d870ea (`runs/r15_release.rst`). Its `signoff run --record` ended `SIGNOFF PASS consett_sync: 29 passed`. The release bars passed on commit c4a10bf, which adds R15's views with their rebuilt entries and its `runs/signoff.csv`: `signoff run signoff/consett_sync.toml --release` in a clean clone on a copy of R15's flow folder, after `make views` had rebuilt the views there, ended `SIGNOFF PASS consett_sync: 30 passed` with `rebuilt` (6 of 6) and `record` (18 of 18) among them (`runs/excerpts/r15_release_bars.txt`). Commits a934f56 and a03a9f7 add the 21 `twiddle_lsb` bench cases, the model's check `twiddle errors` and the own check `twiddle_faults`, and change no RTL, constraint or flow file. R16 is one `make signoff` of 5bfb4e1, which holds them, in a clean clone with an empty build folder and HOME (`runs/r16_release.rst`): every stage gave R15's figures, `make views` built views equal byte for byte to the committed ones, GDS and netlist included, and its `signoff run` ended `SIGNOFF PASS consett_sync: 31 passed`, with `lock` (2 of 2), `rebuilt` (6 of 6) and `record` (18 of 18, against R15's `runs/signoff.csv`) among them (`runs/excerpts/r16_signoff.txt`). In R16's `make signoff`, which ended with status 0, `make own-checks` then passed 27 of 27, `twiddle_faults` among them, and `make own-checks-bad` saw all 26 bad cases fail as expected (`runs/excerpts/r16_own_checks.txt`); in R15's, 26 of 26 had passed and all 25 bad cases had failed (`runs/excerpts/r15_own_checks.txt`). The figures below are R15's, and R16's are the same, and the committed views in `views/` are its layout's. A clean-clone CI trial of 019986d, the commit of R16's records, passed in 880 s (`runs/excerpts/ci_trial_019986d.txt`); the commit after it adds that excerpt and this paragraph's words on it.
 
 Release 1.3 carries one RTL change after freeze on release 1.2: the core takes `rst_n` at `clk` edges, and `core_live` masks the memories, the bridge's answer and the outputs one edge ahead of the clear. That mends a race in which `rst_n` alone, falling just before the edge of a reference memory write, could lose the write while answering it as done, perform it while answering `pslverr`, or leave the addressed word and word 0 undefined. The RTL was frozen at commit 145b9c9 and has been changed after freeze eight times, each with its reason and a proof or test (specification, RTL freeze). The outline is the frozen one: die 1,587.84 x 1,134.00 um (1.8006 mm2), core 1,547.52 x 1,103.76 um. The block is one level, so its own timing is its flat timing.
 
@@ -69,7 +69,7 @@ Closed:
 - The twiddle table at the ports: the bench's run `frequency` runs 21 `twiddle_lsb` cases, each with one `PHASE` in all eleven segments and saturated samples, so that every hypothesis turns all its segment sums by one entry; between them they give all 256 entries to some hypothesis. The model's check `twiddle errors` (`make model-check`) shows that each of 5,120 wrong table values (either part of any entry one LSB up or down, or with one of its nine bits inverted) changes the expected words of some case, and fails with 155 missed when the two cases that hold entries 78 and 209 are left out. The own check `twiddle_faults` builds the bench on copies of the RTL with `D[78]` one lower and with `C[209]` one higher, and the frequency run fails on both and passes on the RTL as it is; on the bench before these cases both passed, and its bad case (an entry moved by 0) fails the check.
 - Full RTL with `COMBINER_LANES` = 1, frozen at 145b9c9 and changed eight times after freeze, each change held to the earlier units by an own check or caught by a test that failed before it (`scripts/check_peak_equivalence.sh`, `scripts/check_capture_equivalence.sh`, `scripts/check_unit_gate_equivalence.sh`, `scripts/check_apb_reset_race.sh`, the bench's `SAMPLE_COUNT` checks, `scripts/check_core_reset_race.sh`).
 - `rst_n` in the core: the core takes `rst_n` at `clk` edges, and `core_live` masks every memory enable, the bridge's answer and three outputs one edge ahead of the clear, so a reset of `rst_n` alone during any APB access leaves every memory word defined and the answer true to the outcome (specification, Clocks and resets). The own check `core_reset_race` fails on the old reset and passes on the new one, `reset_clear_paths` shows on the final netlist that no path from the clear passes `core_live` to what outlives the reset, and the second bench's run `reset_access` drops `rst_n` in each cycle of a reference write, a reference read and a register read.
-- CI (`make ci`): a clean-clone trial of commit a03a9f7 passed in 993 s (`runs/excerpts/ci_trial_a03a9f7.txt`), within the aim of 20 min; the one of 4d870ea had taken 1,238 s beside R15's last ECO round (`runs/excerpts/ci_trial_4d870ea.txt`).
+- CI (`make ci`): a clean-clone trial of commit 019986d passed in 880 s alone on the machine (`runs/excerpts/ci_trial_019986d.txt`), and one of a03a9f7 in 993 s (`runs/excerpts/ci_trial_a03a9f7.txt`), within the aim of 20 min; the one of 4d870ea had taken 1,238 s beside R15's last ECO round (`runs/excerpts/ci_trial_4d870ea.txt`).
 - The self-checking bench (twelve runs, with `SAMPLE_COUNT` read after every record whose check ran), two second benches under sign-off's `[[extra_bench]]` (`tb/consett_sync_events_tb.sv` with eight runs, `tests/own/correction_reset_tb.sv`), mutants and coverage in CI.
 - Flow from synthesis to GDS, with the clock tree designed by level (buffer list, no dummy loads, clock gates copied beside their flops, one `sg13g2_buf_4` below each gate), rebuffer chains of four or more taken out after the tree's repair, and an ECO on the routed database that repairs against each corner's extraction in two rounds and, if they miss, a last round that estimates repaired nets from placement and sizes up drivers still over their limits, measures its result and fails when that misses.
 - The project's own checks, each seen to fail on its bad input by `make own-checks-bad`: in R16 (commit 5bfb4e1), 27 of 27 passed and all 26 bad cases failed as expected (`runs/excerpts/r16_own_checks.txt`), `twiddle_faults`, `core_reset_race` and `reset_clear_paths` among them.
@@ -84,11 +84,11 @@ Open and known weaknesses:
 - The own check `reset_clear_paths` is structural: it shows that no path from the clear reaches a protected pin with `core_live` at 0, and takes the three masked outputs' registers as 0 once their data input is constant 0. It reports, and does not judge, the memories' address, data, `A_WEN`, `A_REN` and `A_BIST_EN` pins that the clear still reaches.
 - `apb_reset_race` models metastability only as a clean capture up to one edge late, with zero delay on the asynchronous clears, on a generic gate netlist of the bridge, and runs one scenario (a write, then a write in flight).
 - The flow's removal of rebuffer chains finds no instance whose name holds an escaped bracket, so chains inside arrayed instances stay (R15: 32 cells in six chains of 4 to 10 in two correlator lanes, as R14 had them).
-- Mutant survivors in R15 and R16 (90.0% of the draw and 95.0% of the control draw, by the main bench alone too, as in the CI trials of 4d870ea and a03a9f7): `select_done` without its reset in the correction unit, which no run can catch since the gate opens during reset and `select_done` then takes 0 at the first clock edge of any reset (it differs only for a reset shorter than one cycle, against the specification's 29); bit 30 of the peak table's held copy and bit 18 of a best metric's read-back, which are always 0 since every metric is below 2^17 (specification, arithmetic); and in the control draw `window_valid` stuck at 1 in the correlator, argued equivalent by reading, not proved: the extra accumulate cycles fall in the ninth, invalid step of each segment or while idle, every segment restarts its sums with `first`, and the holding register loads only on a valid last step.
+- Mutant survivors in R15 and R16 (90.0% of the draw and 95.0% of the control draw, by the main bench alone too, as in the CI trials of 4d870ea, a03a9f7 and 019986d): `select_done` without its reset in the correction unit, which no run can catch since the gate opens during reset and `select_done` then takes 0 at the first clock edge of any reset (it differs only for a reset shorter than one cycle, against the specification's 29); bit 30 of the peak table's held copy and bit 18 of a best metric's read-back, which are always 0 since every metric is below 2^17 (specification, arithmetic); and in the control draw `window_valid` stuck at 1 in the correlator, argued equivalent by reading, not proved: the extra accumulate cycles fall in the ninth, invalid step of each segment or while idle, every segment restarts its sums with `first`, and the holding register loads only on a valid last step.
 - The project's own clock slew checks hold every clock pin to its Liberty limit, and the flow has no check against sign-off's 150 ps at the typical corner before sign-off.
 - `bist_dout` holds its value while BIST is off; the interface description defines it only for requests that reach the memories with `A_BIST_EN` high.
 - The model's check `twiddle errors` counts one wrong value in one entry at a time; two wrong entries at once, and wrong values beyond one LSB or one bit, are not counted. The own check `twiddle_faults` moves only `D[78]` and `C[209]` in the RTL, builds the bench with the kit's memory models rather than sign-off's, and runs only the frequency run.
-- The bench's runs take 52 s together in the CI trial of a03a9f7 and 56 s in R16's sign-off, over the 40 s that sign-off advises for gate-level simulation and mutants; the 21 `twiddle_lsb` cases take the frequency run from about 1.2 s to 3.5 to 4.4 s (`runs/excerpts/r16_twiddle_faults.txt`).
+- The bench's runs take 46 s together in the CI trial of 019986d, 52 s in that of a03a9f7 and 56 s in R16's sign-off, over the 40 s that sign-off advises for gate-level simulation and mutants; the 21 `twiddle_lsb` cases take the frequency run from about 1.2 s to 3.5 to 4.4 s (`runs/excerpts/r16_twiddle_faults.txt`).
 - Cell count: the statement of work's estimate of 31,000 is below the specification's planned size at F = 1 (specification, planned size).
 - A weakness of sign-off's `rtl` check, not met by this design: its random runs, made only for an undecided point, would start each register copy from a random state apart from its original. No point is undecided, and `scripts/check_clone_copies.tcl`, which also follows the clock gate copies, stays in the own checks.
 - Icarus cannot parse the RTL's struct functions, so the four-state check runs on the RTL as Yosys elaborates it and on the netlist.
