@@ -4,7 +4,7 @@ Consett-SYNC is the post-sleep resynchronization correlator of an NB-IoT/LTE-M m
 
 <img src="runs/img/r16_routed.png" width="360" alt="routed layout of runs R15 and R16">
 
-**Status: release 1.3 is signed off (SIGNOFF PASS, run R15), and run R16 rebuilt its layout from an empty build folder and signed it off again at commit 5bfb4e1.** R15 takes the RTL of commit 618c058 to GDS from one empty build folder, in stages restarted from saved databases: the flow of 7ef4f3b from the clock tree on, ECO rounds one and two, a last ECO round from the second's database at 4d870ea, then views, sign-off and own checks at 4d870ea (`runs/r15_release.rst`). Its `signoff run --record` ended `SIGNOFF PASS consett_sync: 29 passed`. The release bars passed on commit c4a10bf, which adds R15's views with their rebuilt entries and its `runs/signoff.csv`: `signoff run signoff/consett_sync.toml --release` in a clean clone on a copy of R15's flow folder, after `make views` had rebuilt the views there, ended `SIGNOFF PASS consett_sync: 30 passed` with `rebuilt` (6 of 6) and `record` (18 of 18) among them (`runs/excerpts/r15_release_bars.txt`). Commits a934f56 and a03a9f7 add the 21 `twiddle_lsb` bench cases, the model's check `twiddle errors` and the own check `twiddle_faults`, and change no RTL, constraint or flow file. R16 is one `make signoff` of 5bfb4e1, which holds them, in a clean clone with an empty build folder and HOME (`runs/r16_release.rst`): every stage gave R15's figures, `make views` built views equal byte for byte to the committed ones, GDS and netlist included, and its `signoff run` ended `SIGNOFF PASS consett_sync: 31 passed`, with `lock` (2 of 2), `rebuilt` (6 of 6) and `record` (18 of 18, against R15's `runs/signoff.csv`) among them (`runs/excerpts/r16_signoff.txt`). In R16's `make signoff`, which ended with status 0, `make own-checks` then passed 27 of 27, `twiddle_faults` among them, and `make own-checks-bad` saw all 26 bad cases fail as expected (`runs/excerpts/r16_own_checks.txt`); in R15's, 26 of 26 had passed and all 25 bad cases had failed (`runs/excerpts/r15_own_checks.txt`). The figures below are R15's, and R16's are the same, and the committed views in `views/` are its layout's. A clean-clone CI trial of 019986d, the commit of R16's records, passed in 880 s (`runs/excerpts/ci_trial_019986d.txt`); the commit after it adds that excerpt and this paragraph's words on it.
+**Status: release 1.3 is signed off (SIGNOFF PASS, run R15), and run R16 rebuilt its layout from an empty build folder and signed it off again at commit 5bfb4e1.** R15 takes the RTL of commit 618c058 to GDS from one empty build folder, in stages restarted from saved databases: the flow of 7ef4f3b from the clock tree on, ECO rounds one and two, a last ECO round from the second's database at 4d870ea, then views, sign-off and own checks at 4d870ea (`runs/r15_release.rst`). Its `signoff run --record` ended `SIGNOFF PASS consett_sync: 29 passed`. The release bars passed on commit c4a10bf, which adds R15's views with their rebuilt entries and its `runs/signoff.csv`: `signoff run signoff/consett_sync.toml --release` in a clean clone on a copy of R15's flow folder, after `make views` had rebuilt the views there, ended `SIGNOFF PASS consett_sync: 30 passed` with `rebuilt` (6 of 6) and `record` (18 of 18) among them (`runs/excerpts/r15_release_bars.txt`). Commits a934f56 and a03a9f7 add the 21 `twiddle_lsb` bench cases, the model's check `twiddle errors` and the own check `twiddle_faults`, and change no RTL, constraint or flow file. R16 is one `make signoff` of 5bfb4e1, which holds them, in a clean clone with an empty build folder and HOME (`runs/r16_release.rst`): every stage gave R15's figures, `make views` built views equal byte for byte to the committed ones, GDS and netlist included, and its `signoff run` ended `SIGNOFF PASS consett_sync: 31 passed`, with `lock` (2 of 2), `rebuilt` (6 of 6) and `record` (18 of 18, against R15's `runs/signoff.csv`) among them (`runs/excerpts/r16_signoff.txt`). In R16's `make signoff`, which ended with status 0, `make own-checks` then passed 27 of 27, `twiddle_faults` among them, and `make own-checks-bad` saw all 26 bad cases fail as expected (`runs/excerpts/r16_own_checks.txt`); in R15's, 26 of 26 had passed and all 25 bad cases had failed (`runs/excerpts/r15_own_checks.txt`). The figures below are R15's, and R16's are the same, and the committed views in `views/` are its layout's. A clean-clone CI trial of 019986d, the commit of R16's records, passed in 880 s (`runs/excerpts/ci_trial_019986d.txt`); the commits after it add that excerpt and change the wording of the README and the run record only.
 
 Release 1.3 carries one RTL change after freeze on release 1.2: the core takes `rst_n` at `clk` edges, and `core_live` masks the memories, the bridge's answer and the outputs one edge ahead of the clear. That mends a race in which `rst_n` alone, falling just before the edge of a reference memory write, could lose the write while answering it as done, perform it while answering `pslverr`, or leave the addressed word and word 0 undefined. The RTL was frozen at commit 145b9c9 and has been changed after freeze eight times, each with its reason and a proof or test (specification, RTL freeze). The outline is the frozen one: die 1,587.84 x 1,134.00 um (1.8006 mm2), core 1,547.52 x 1,103.76 um. The block is one level, so its own timing is its flat timing.
 
